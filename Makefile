@@ -15,7 +15,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF_OUT ?= build/signoff
 STAMP = scripts/stamp
 
-.PHONY: all synth floorplan scan pdn place cts shift_hold route final gds signoff \
+.PHONY: all synth floorplan scan pdn place cts shift_hold groute route final gds signoff \
 	check-floorplan early picture clean openroad FORCE
 .DELETE_ON_ERROR:
 
@@ -36,7 +36,8 @@ $(BUILD)/synth.stamp: FORCE | $(BUILD)
 $(BUILD)/floorplan.stamp: FORCE | $(BUILD)
 	@$(STAMP) $@ flow/floorplan.tcl $(COMMON) 'CELL_LEFS=$(CELL_LEFS)' 'MACRO_LEFS=$(MACRO_LEFS)' \
 		CORE_SIDE=$(CORE_SIDE) PAD_RING=$(PAD_RING) CORE_GAP=$(CORE_GAP) KEEPOUT_FRACTION=$(KEEPOUT_FRACTION) \
-		MACRO_HALO=$(MACRO_HALO) MIN_LAYER=$(MIN_LAYER) MAX_LAYER=$(MAX_LAYER)
+		MACRO_HALO=$(MACRO_HALO) MIN_LAYER=$(MIN_LAYER) MAX_LAYER=$(MAX_LAYER) BOTTOM_MARGIN=$(BOTTOM_MARGIN) \
+		PLANE_CHANNEL=$(PLANE_CHANNEL) BAND_GAP=$(BAND_GAP) 'COLUMN_SPLIT=$(COLUMN_SPLIT)'
 $(BUILD)/scan.stamp: FORCE | $(BUILD)
 	@$(STAMP) $@ flow/scan.tcl $(COMMON)
 $(BUILD)/pdn.stamp: FORCE | $(BUILD)
@@ -57,12 +58,16 @@ $(BUILD)/cts.stamp: FORCE | $(BUILD)
 		REPAIR_PASSES=$(REPAIR_PASSES) 'PLACE_DONT_USE=$(PLACE_DONT_USE)'
 $(BUILD)/shift_hold.stamp: FORCE | $(BUILD)
 	@$(STAMP) $@ flow/shift_hold.tcl $(COMMON) HOLD_MARGIN=$(HOLD_MARGIN) 'PLACE_DONT_USE=$(PLACE_DONT_USE)'
-$(BUILD)/route.stamp: FORCE | $(BUILD)
-	@$(STAMP) $@ flow/route.tcl $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' ANTENNA_DIODE=$(ANTENNA_DIODE) \
+$(BUILD)/groute.stamp: FORCE | $(BUILD)
+	@$(STAMP) $@ flow/groute.tcl $(COMMON) ANTENNA_DIODE=$(ANTENNA_DIODE) \
 		ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ROUTE_ADJUST_METAL2=$(ROUTE_ADJUST_METAL2) \
 		ROUTE_ADJUST_METAL3=$(ROUTE_ADJUST_METAL3) ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER) \
 		MIN_LAYER=$(MIN_LAYER) MAX_LAYER=$(MAX_LAYER) CTS_MIN_LAYER=$(CTS_MIN_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) \
-		ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) ROUTE_REPAIR=$(ROUTE_REPAIR)
+		ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) ROUTE_REPAIR=$(ROUTE_REPAIR) \
+		REPAIR_PASSES=$(REPAIR_PASSES) 'PLACE_DONT_USE=$(PLACE_DONT_USE)'
+$(BUILD)/route.stamp: FORCE | $(BUILD)
+	@$(STAMP) $@ flow/route.tcl $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' MIN_LAYER=$(MIN_LAYER) MAX_LAYER=$(MAX_LAYER) \
+		CTS_MIN_LAYER=$(CTS_MIN_LAYER) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_DR_ITERATIONS=$(ROUTE_DR_ITERATIONS)
 $(BUILD)/final.stamp: FORCE | $(BUILD)
 	@$(STAMP) $@ flow/final.tcl $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' HOLD_MARGIN=$(HOLD_MARGIN) \
 		'SKEW_REGISTERS=$(SKEW_REGISTERS)' 'SKEW_CELLS=$(SKEW_CELLS)' REPAIR_PASSES=$(REPAIR_PASSES)
@@ -109,8 +114,12 @@ shift_hold: $(BUILD)/shift_hold.odb
 $(BUILD)/shift_hold.odb: $(BUILD)/cts.odb $(BUILD)/shift_hold.stamp
 	$(OPENROAD) -log $(BUILD)/shift_hold.log flow/shift_hold.tcl
 
+groute: $(BUILD)/groute.odb
+$(BUILD)/groute.odb: $(BUILD)/shift_hold.odb $(BUILD)/groute.stamp
+	$(OPENROAD) -log $(BUILD)/groute.log flow/groute.tcl
+
 route: $(BUILD)/route.odb
-$(BUILD)/route.odb: $(BUILD)/shift_hold.odb $(BUILD)/route.stamp
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
 # The final stage is the scripted ECO on the routed database. It writes the

@@ -174,11 +174,12 @@ set dt_height [expr {[$dt_master getHeight] / double($units)}]
 set halo $::env(MACRO_HALO)
 set keepout [expr {$::env(KEEPOUT_FRACTION) * $core_side}]
 
-set plane_channel 250.0
-set band_gap 120.0
-set bottom_margin 150.0
+set plane_channel $::env(PLANE_CHANNEL)
+set band_gap $::env(BAND_GAP)
+set bottom_margin $::env(BOTTOM_MARGIN)
+lassign $::env(COLUMN_SPLIT) west_share middle_share
 set free_x [expr {$core_side - 2 * $ls_width}]
-set column_x [list [expr {0.3 * $free_x}] [expr {0.6 * $free_x + $ls_width}]]
+set column_x [list [expr {$west_share * $free_x}] [expr {($west_share + $middle_share) * $free_x + $ls_width}]]
 foreach plane {0 1 2 3} {
   set x [lindex $column_x [expr {$plane % 2}]]
   set y [expr {$bottom_margin + ($plane / 2) * (2 * $ls_height + $plane_channel + $band_gap)}]

@@ -1,121 +1,20 @@
-# Global routing, antenna repair, fill cells and detailed routing
+# Fill cells and detailed routing
 source flow/common.tcl
-read_stage shift_hold 1
+read_stage groute 1
 
 set block [ord::get_db_block]
-set_dont_use [concat $::env(DONT_USE_CELLS) $::env(PLACE_DONT_USE)]
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS_MIN_LAYER)-$::env(MAX_LAYER)
-set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-
-# Diodes at the macros
-# The SRAMs' abstracts carry no antenna areas, so the checker cannot see a
-# long wire into a macro input, nor one from a macro output to a gate. Each
-# such net gets a diode beside the macro pin and beside every gate that a
-# macro output drives. A diode starts on its pin, so that legalisation puts
-# it on the pin's side of the macro: placed below a mirrored macro, whose pins
-# face up, every input net crossed the macro (run 008).
-set micron [$block getDbUnitsPerMicron]
-set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
-set diodes 0
-proc add_diode {net x y} {
-  upvar diode_master master diodes count block block
-  set inst [odb::dbInst_create $block $master "macro_diode_$count"]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr count
-}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set gate [$load getInst]
-        if {[[$gate getMaster] isBlock]} continue
-        lassign [$gate getLocation] x y
-        add_diode $net $x $y
-      }
-    }
-  }
-}
-puts "macro diodes: $diodes"
-detailed_placement
-global_connect
-
-# Trunk rule
-# Global routing drops a net's rule and starts its rounds again whenever
-# overflow is left near a net with a rule (run 007 and 008 began a second
-# set of rounds for cam_clk's trunk). The trunks are therefore routed
-# globally without it, and get it back before detailed routing, which keeps
-# double width and spacing on them.
-set trunks {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend trunks [$net getName] [$rule getName]
-    $net setNonDefaultRule NULL
-  }
-}
-puts "trunk nets routed globally without their rule: [expr {[llength $trunks] / 2}]"
-
-# Global routing
-# Overflow is counted from the congestion report, and the stage stops when it
-# exceeds ROUTE_MAX_OVERFLOW. Nets that cross a line-store macro from one
-# channel to the next have no vertical track there and must detour to a
-# vertical channel, which took the router 40 rounds and more on run 007.
-global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion \
-  -congestion_report_file $::env(BUILD)/congestion.rpt -verbose
-set overflow 0
-set report [open $::env(BUILD)/congestion.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[regexp {overflow:(\d+)} $line -> count]} {
-    incr overflow $count
-  }
-}
-close $report
-puts "global route overflow: $overflow"
-if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
-  error "global route left $overflow of overflow, above ROUTE_MAX_OVERFLOW = $::env(ROUTE_MAX_OVERFLOW)"
-}
-
-# Repair at global routing
-# Optional, because repair_design alone ran for over 15 minutes here on
-# run 008, whose detours over the macros left slews to mend on many nets.
-# The ECO stage repairs from extracted parasitics in any case.
-if {$::env(ROUTE_REPAIR)} {
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/congestion_repair.rpt
-  global_connect
-}
-
-# Antennas
-# Each round reroutes the repaired nets through the congested channels, which
-# took over 30 minutes on run 008, so ANTENNA_ROUNDS = 0 leaves the repair out.
-if {$::env(ANTENNA_ROUNDS) > 0} {
-  repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ROUNDS) -ratio_margin 30
-}
-check_placement -verbose
 
 # Trunk rule again, for detailed routing
-foreach {name rule} $trunks {
-  assign_ndr -ndr $rule -net $name
+set trunks 0
+foreach net [$block getNets] {
+  set property [odb::dbStringProperty_find $net trunk_rule]
+  if {$property ne "NULL"} {
+    assign_ndr -ndr [$property getValue] -net [$net getName]
+    incr trunks
+  }
 }
-
+puts "trunk nets given their rule again: $trunks"
 # Fill cells
 # Plain fill only, because the kit's decap cells break Metal1 spacing
 # against the rails.
@@ -127,7 +26,7 @@ check_placement -verbose
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
   -output_drc $::env(BUILD)/route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $::env(ROUTE_DR_ITERATIONS) \
   -save_guide_updates \
   -verbose 1
 write_stage route

@@ -27,15 +27,28 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighol
 	sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # Floorplan
-# Core side from the first full pass: 1.274 mm2 of standard cells after scan
-# replacement and tie cells, plus 18% for the tree and repair, plus 1.586 mm2
-# of macros, is 3.089 mm2. At 53% that needs 5.829 mm2 of core less the
-# keep-out, so a side of 2,464 um (2,449.44 um on the site grid).
-export CORE_SIDE = 2464
+# Core side from the outline at RTL freeze: 1.626 mm2 of cells after the
+# tree and both modes' hold repair (run 007) and 1.586 mm2 of macros at 53%
+# of the core less the keep-out give a side of 2,512 um, 2,509.92 um on the
+# site grid.
+export CORE_SIDE = 2512
 export PAD_RING = 320
 export CORE_GAP = 40
 export KEEPOUT_FRACTION = 0.2
 export MACRO_HALO = 40
+# Line-store rows: the gap below the lower band, each plane's channel between
+# its facing macros, and the gap between the bands (two halos, so no cell
+# rows are left between the backs of the macros). Run 008's overflow came
+# from the segmenter spreading into the upper plane channels and from logic
+# on both sides of the macro rows; these heights leave the space above the
+# line store to the segmenter.
+export BOTTOM_MARGIN = 100
+export PLANE_CHANNEL = 200
+export BAND_GAP = 80
+# Share of the width beside the two plane columns that lies west of the
+# west column and between the columns; the rest lies east of the east
+# column, for the record port.
+export COLUMN_SPLIT = 0 0.7
 export MIN_LAYER = Metal2
 export MAX_LAYER = Metal5
 
@@ -92,6 +105,8 @@ export ROUTE_THREADS = 8
 export ROUTE_ITERATIONS = 15
 export ROUTE_MAX_OVERFLOW = 100000
 export ROUTE_REPAIR = 0
+# Detailed routing stops after this many iterations, whatever is left.
+export ROUTE_DR_ITERATIONS = 30
 
 # ECO
 # Registers that take useful skew, and the cells in front of each clock pin
