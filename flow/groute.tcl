@@ -69,20 +69,18 @@ foreach net [$block getNets] {
 puts "trunk nets routed globally without their rule: $trunks"
 
 # Global routing
-# Overflow is counted from the congestion report, and the stage stops when it
-# exceeds ROUTE_MAX_OVERFLOW. Nets that cross a line-store macro from one
-# channel to the next have no vertical track there and must detour to a
-# vertical channel, which took the router 40 rounds and more on run 007.
+# Overflow is read from the router's final congestion table, and the stage
+# stops when it exceeds ROUTE_MAX_OVERFLOW, or when the table is missing.
+# The congestion report file is written only when overflow is left.
+utl::teeStringBegin
 global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion \
   -congestion_report_file $::env(BUILD)/congestion.rpt -verbose
-set overflow 0
-set report [open $::env(BUILD)/congestion.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[regexp {overflow:(\d+)} $line -> count]} {
-    incr overflow $count
-  }
+set text [utl::teeStringEnd]
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text]
+if {[llength $totals] == 0} {
+  error "global routing printed no congestion table"
 }
-close $report
+set overflow [lindex $totals end]
 puts "global route overflow: $overflow"
 if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
   error "global route left $overflow of overflow, above ROUTE_MAX_OVERFLOW = $::env(ROUTE_MAX_OVERFLOW)"

@@ -41,13 +41,16 @@ export MACRO_HALO = 40
 # rows are left between the backs of the macros). Run 008's overflow came
 # from the segmenter spreading into the upper plane channels and from logic
 # on both sides of the macro rows; these heights leave the space above the
-# line store to the segmenter.
+# line store to the segmenter. Channels of 200 um placed slower and worse
+# than 250 um (run 010 against run 012).
 export BOTTOM_MARGIN = 100
-export PLANE_CHANNEL = 200
+export PLANE_CHANNEL = 250
 export BAND_GAP = 80
 # Share of the width beside the two plane columns that lies west of the
 # west column and between the columns; the rest lies east of the east
-# column, for the record port.
+# column, for the record port. With the west column on the core's edge the
+# logic area is one piece, and global routing ended without overflow (run
+# 012); with the old split of 0.3 and 0.3 it did not (run 011).
 export COLUMN_SPLIT = 0 0.7
 export MIN_LAYER = Metal2
 export MAX_LAYER = Metal5
