@@ -220,7 +220,9 @@ First review
      - The specification derives the area again from the 12,046 flip-flops of the
        first synthesis and the area measured after scan replacement (1.259
        mm\ :sup:`2`, 1.486 mm\ :sup:`2` with the allowance for the clock trees and
-       repair). The outline is fixed from the first full pass at a core of 2,449.44 um.
+       repair). The outline was first fixed at a core of 2,449.44 um and is fixed at RTL
+       freeze from the area measured after the clock trees and hold repair, at a core
+       of 2,509.92 um.
      - cell area of the first synthesis and of the placed design, later of the routed
        chip
      - done for synthesis and placement. Routed area not run yet.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The ``gic`` chip is delivered as a complete die, 3,175.2 um square, with its pad ring,
+The ``gic`` chip is delivered as a complete die, 3,235.68 um square, with its pad ring,
 seal ring and fill. It needs a camera head on its west and south pads, a record
 receiver on its east pads, and a 115 MHz clock and an SPI master on its north pads. The pinout, port timing and
 register map are in the interface specification.

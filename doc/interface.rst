@@ -477,9 +477,9 @@ sides. In die coordinates, with the origin at the die's southwest corner, slot s
      - ``u_pad_vdd_north2``
      - sg13g2_IOPadVdd
 
-For the 3,175.2 um die this puts ``core_clk`` at x = 1,400 um, 188 um west of the
+For the 3,235.68 um die this puts ``core_clk`` at x = 1,400 um, 218 um west of the
 middle of the north edge, and the top of east slot 20 at y = 1,920 um, below the
-keep-out, which starts at y = 2,320.9 um. The camera pads fill the slots nearest the southwest
+keep-out, which starts at y = 2,370.06 um. The camera pads fill the slots nearest the southwest
 corner on both sides.
 
 Port timing

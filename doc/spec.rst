@@ -927,8 +927,9 @@ area of 5.758 mm\ :sup:`2`.
    * - Die, 2,509.92 + 2 x 362.88
      - 3,235.68 um
 
-The present outline (core 2,449.44 um, die 3,175.2 um) stays until the floorplan is
-reworked for routability, since 55.8% lies inside the check's tolerance.
+The flow uses this outline from commit ec48df1 on, when the floorplan was reworked
+for routability (runs 010 to 012). The floorplan check measures it on the run-012
+placement.
 
 Pad ring
 ~~~~~~~~
@@ -948,28 +949,27 @@ Placement
 ::
 
    y, um
-   2449 +-----+------------------+-----+------------------+-----+-----------+
-        |     | dt1   R0         |     | dt3   R0         |     |           |
-        |     | table pipeline   |     | table pipeline   |     | keep-out  |
-        |     | dt0   MX         |     | dt2   MX         |     | 491 x 491 |
-   1958 |     |                  |     |                  |     +-----------+
-   1947 |     +------------------+     +------------------+                 |
-        |                                                                   |
-        |  depth, segmenter, closure and grading, SPI, registers, BIST      |
-        |                                                                   |
-   1537 |    +--------------------+    +--------------------+               |
-        |    | ls2_hi   R0        |    | ls3_hi   R0        |               |
-        |    | plane 2 channel    |    | plane 3 channel    |               |
-        |    | ls2_lo   MX        |    | ls3_lo   MX        |     record    |
-    903 |    +--------------------+    +--------------------+     port      |
-    781 |    +--------------------+    +--------------------+               |
-        |    | ls0_hi   R0        |    | ls1_hi   R0        |               |
-        |    | plane 0 channel    |    | plane 1 channel    |               |
-        |    | ls0_lo   MX        |    | ls1_lo   MX        |               |
-    151 |    +--------------------+    +--------------------+               |
-        | cam_if, FIFO                                                      |
-      0 +-------------------------------------------------------------------+
-        0   264               1049   1313               2098              2449 x, um
+   2510 +-----+------------------+----+------------------+---------------+
+        |     | dt1   R0         |    | dt3   R0         |               |
+        |     | table pipeline   |    | table pipeline   |   keep-out    |
+        |     | dt0   MX         |    | dt2   MX         |   503 x 503   |
+   2007 |     +------------------+    +------------------+---------------+
+        |                                                                |
+        |  segmenter, depth, closure and grading, SPI, registers, BIST   |
+        |                                                                |
+   1446 +--------------------+               +--------------------+      |
+        | ls2_hi   R0        |               | ls3_hi   R0        |      |
+        | plane 2 channel    |  segmenter,   | plane 3 channel    |      |
+        | ls2_lo   MX        |  camera FIFO  | ls3_lo   MX        |record|
+    813 +--------------------+               +--------------------+ port |
+    732 +--------------------+               +--------------------+      |
+        | ls0_hi   R0        |               | ls1_hi   R0        |      |
+        | plane 0 channel    |               | plane 1 channel    |      |
+        | ls0_lo   MX        |               | ls1_lo   MX        |      |
+     98 +--------------------+               +--------------------+      |
+        | cam_if                                                         |
+      0 +----------------------------------------------------------------+
+        0                  785             1444                2228   2510 x, um
 
 Each plane's two line-store macros face each other across a channel. The upper one is
 placed R0 with its pins along its lower edge, the lower one MX with its pins along its
@@ -977,12 +977,21 @@ upper edge, so the 348 signal pins of each face the channel. The channel is mean
 that plane's line-store control, window registers and focus datapath, so that the 128
 read-data bits of a plane go straight from the pins into it on Metal2 to Metal4 and
 never cross a macro. The four table macros form two facing pairs along the north edge
-in the same way, with the table pipeline in each pair's channel. The camera pads pull
-the camera interface and FIFO toward the southwest corner, and the record pads pull
-the record port toward the east edge. The middle band is left for depth, segmenter,
-closure, SPI, registers and BIST. The flow places the macros and leaves the standard cells to
-the global placer, with no regions, so these are the places the connections favour
-rather than fences.
+in the same way, with the table pipeline in each pair's channel.
+
+The west plane column stands on the core's west edge, so that the logic area is one
+piece: the middle region between the columns joins the band above the line store, and
+no unit need lie on both sides of a macro row. With the columns 264 um in from both
+sides (the first full pass), the segmenter spread into the upper plane channels and
+the nets between those channels and the band above had to detour around the macro
+rows to the narrow gaps, which left global routing with overflow that 50 rounds did not
+clear (runs 007 and 008). In run 012 the segmenter's cells lie in the band above the
+line store, the table channels and the middle region, the camera FIFO in the middle
+region, and each plane's line-store control and focus datapath in or beside its own
+channel. The camera pads pull the camera interface toward the southwest corner, and
+the record pads pull the record port to the east edge. The flow places the macros and
+leaves the standard cells to the global placer, with no regions, so these are the
+places the connections favour rather than fences.
 
 .. list-table::
    :header-rows: 1
@@ -994,41 +1003,44 @@ rather than fences.
      - Lower-left y, um
    * - ``ls0_lo``, ``ls1_lo``
      - MX
-     - 264.42, 1,313.22
-     - 151.20
+     - 0.42, 1,443.78
+     - 98.28
    * - ``ls0_hi``, ``ls1_hi``
      - R0
-     - 264.42, 1,313.22
-     - 589.68
+     - 0.42, 1,443.78
+     - 540.54
    * - ``ls2_lo``, ``ls3_lo``
      - MX
-     - 264.42, 1,313.22
-     - 903.42
+     - 0.42, 1,443.78
+     - 812.70
    * - ``ls2_hi``, ``ls3_hi``
      - R0
-     - 264.42, 1,313.22
-     - 1,345.68
+     - 0.42, 1,443.78
+     - 1,254.96
    * - ``dt0``, ``dt2``
      - MX
-     - 184.88, 1,072.40
-     - 1,946.70
+     - 200.72, 1,104.56
+     - 2,007.18
    * - ``dt1``, ``dt3``
      - R0
-     - 184.88, 1,072.40
-     - 2,283.12
+     - 200.72, 1,104.56
+     - 2,343.60
 
-Coordinates are those of the placed outline in the core, for the 2,449.44 um core, as
-the floorplan stage reported them. The floorplan script derives them from the core
-size and the macro sizes by the rules below and snaps them to the placement grid.
+Coordinates are those of the placed outline in the core, for the 2,509.92 um core, as
+the floorplan stage of run 012 reported them. The floorplan script derives them from
+the core size, the macro sizes and the settings below, and snaps them to the placement
+grid.
 
 - Every macro keeps a 40 um halo free of standard cells on every side.
 - Plane channels are 250 um high before snapping (two halos and 170 um of cells), the
-  table channels 200 um (two halos and 120 um).
-- The width left beside the two plane columns (880 um) is split 30% to the west, 30%
-  between the columns and 40% to the east, where the record port lies. The lower band
-  starts 150 um above the core's south edge, and the two bands are 120 um apart.
+  table channels 200 um (two halos and 120 um). Channels of 200 um placed with worse
+  slack (run 010).
+- The width left beside the two plane columns (941 um) is split 0% to the west, 70%
+  between the columns and 30% to the east, where the record port lies. The lower band
+  starts 100 um above the core's south edge, and the two bands are 80 um apart, two
+  halos, so that no cell row lies between the backs of the macros.
 - The table pairs lie 30 um below the core's north edge, with three equal gaps of
-  184 um across the width west of the keep-out. The gaps carry the clock and the north
+  201 um across the width west of the keep-out. The gaps carry the clock and the north
   pads' signals into the core.
 - The keep-out holds no cell, no macro and no signal wire.
 
