@@ -31,15 +31,19 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # Useful skew
   # The label-list read ends in a 256-way OR tree spread over the segmenter,
   # whose weak gates drive long wires that repair cannot buffer (-0.69 ns
-  # after 100 passes). Its capture registers start paths with 3.6 ns to
-  # spare and have 0.48 ns of hold at the fast corner, so each one's clock
-  # pin is fed through two delay cells, about 0.9 ns later at the slow
-  # corner and 0.4 ns at the fast one.
+  # after 100 passes on the first floorplan). Its capture registers start
+  # paths with over 4 ns to spare, so where one of them still misses setup
+  # on the routed wires, its clock pin is fed through two delay cells, about
+  # 0.9 ns later at the slow corner and 0.4 ns at the fast one. Registers
+  # that meet setup keep their clock.
   set skewed 0
   foreach inst [$block getInsts] {
     if {![string match $::env(SKEW_REGISTERS) [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue
+    set slack [get_property [sta::find_pin "[$inst getName]/D"] slack_max]
+    puts "useful skew: [$inst getName] setup slack $slack"
+    if {$slack >= 0} continue
     set net [$clock_pin getNet]
     $clock_pin disconnect
     lassign [$inst getLocation] x y
@@ -137,7 +141,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route \
     -output_drc $::env(BUILD)/final_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(ROUTE_DR_ITERATIONS) \
     -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
