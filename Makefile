@@ -186,8 +186,10 @@ OWN_CHECKS = check-floorplan check-scan check-bist check-four-state check-em che
 signoff: $(BUILD)/final.gds $(FINAL_REPORTS)
 	SIGNOFF_OUT=$(SIGNOFF_OUT) THREADS=$(THREADS) scripts/signoff_all $(OWN_CHECKS)
 
-check-floorplan: $(BUILD)/place.odb
-	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+# Measured after the tree and both modes' hold repair, where the outline was
+# derived at RTL freeze: placement alone lacks about 0.18 mm2 of cells.
+check-floorplan: $(BUILD)/shift_hold.odb
+	CHECK_DB=$(BUILD)/shift_hold.odb $(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
 early: $(BUILD)/place.odb
 	signoff run signoff/gic.toml --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)/gic.early

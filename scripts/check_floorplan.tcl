@@ -1,7 +1,8 @@
-# Floorplan and scan targets on the placed database
+# Floorplan and scan targets on the database after the clock trees and both
+# modes' hold repair (the shift_hold stage), or on CHECK_DB
 # Prints one line per check and stops with an error if any fails.
 
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD)/place.odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD)/shift_hold.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
