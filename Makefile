@@ -184,7 +184,7 @@ check-utilization:
 
 OWN_CHECKS = check-floorplan check-scan check-bist check-four-state check-em check-trunk check-utilization
 signoff: $(BUILD)/final.gds $(FINAL_REPORTS)
-	SIGNOFF_OUT=$(SIGNOFF_OUT) THREADS=$(THREADS) scripts/signoff_all $(OWN_CHECKS)
+	SIGNOFF_OUT=$(SIGNOFF_OUT) THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff_all $(OWN_CHECKS)
 
 # Measured after the tree and both modes' hold repair, where the outline was
 # derived at RTL freeze: placement alone lacks about 0.18 mm2 of cells.
