@@ -112,6 +112,8 @@ export ROUTE_REPAIR = 0
 export ROUTE_DR_ITERATIONS = 30
 
 # ECO
+# Rounds of diodes on the routed wires, each followed by detailed routing
+export ECO_ANTENNA_ROUNDS = 3
 # Registers that take useful skew, and the cells in front of each clock pin
 export SKEW_REGISTERS = u_core.u_segmenter.fetch_label_q*
 export SKEW_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
