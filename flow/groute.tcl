@@ -97,6 +97,7 @@ if {$::env(ROUTE_REPAIR)} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+  remove_rebuffer_chains
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/congestion_repair.rpt

@@ -42,8 +42,12 @@ export MACRO_HALO = 40
 # from the segmenter spreading into the upper plane channels and from logic
 # on both sides of the macro rows; these heights leave the space above the
 # line store to the segmenter. Channels of 200 um placed slower and worse
-# than 250 um (run 010 against run 012).
-export BOTTOM_MARGIN = 100
+# than 250 um (run 010 against run 012). The lower band stands one halo
+# above the core's edge, so that no cell lies below it: on run 012 the cells
+# of that strip reached their loads in the plane channels only around the
+# macros, and such detours made routed wires up to 2.6 times the placer's
+# estimate (-4.9 ns of setup after routing against -0.13 ns after the tree).
+export BOTTOM_MARGIN = 40
 export PLANE_CHANNEL = 250
 export BAND_GAP = 80
 # Share of the width beside the two plane columns that lies west of the
@@ -107,7 +111,10 @@ export ROUTE_THREADS = 8
 # its rounds, so that every remaining problem is known (run 007).
 export ROUTE_ITERATIONS = 15
 export ROUTE_MAX_OVERFLOW = 100000
-export ROUTE_REPAIR = 0
+# Repair from global-routing parasitics, which see the detours around the
+# macros that placement's estimates miss. It was left out of run 008, where
+# the overflow made it take over 15 minutes.
+export ROUTE_REPAIR = 1
 # Detailed routing stops after this many iterations, whatever is left.
 export ROUTE_DR_ITERATIONS = 30
 
