@@ -15,7 +15,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF_OUT ?= build/signoff
 STAMP = scripts/stamp
 
-.PHONY: all synth floorplan scan pdn place cts shift_hold groute route final gds signoff \
+.PHONY: all synth floorplan scan pdn place cts shift_hold groute route eco final gds signoff \
 	check-floorplan early picture clean openroad FORCE
 .DELETE_ON_ERROR:
 
@@ -68,11 +68,17 @@ $(BUILD)/groute.stamp: FORCE | $(BUILD)
 $(BUILD)/route.stamp: FORCE | $(BUILD)
 	@$(STAMP) $@ flow/route.tcl $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' MIN_LAYER=$(MIN_LAYER) MAX_LAYER=$(MAX_LAYER) \
 		CTS_MIN_LAYER=$(CTS_MIN_LAYER) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_DR_ITERATIONS=$(ROUTE_DR_ITERATIONS)
-$(BUILD)/final.stamp: FORCE | $(BUILD)
-	@$(STAMP) $@ flow/final.tcl $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' HOLD_MARGIN=$(HOLD_MARGIN) \
+$(BUILD)/eco.stamp: FORCE | $(BUILD)
+	@$(STAMP) $@ flow/eco.tcl flow/eco_procs.tcl $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' HOLD_MARGIN=$(HOLD_MARGIN) \
 		'SKEW_REGISTERS=$(SKEW_REGISTERS)' 'SKEW_CELLS=$(SKEW_CELLS)' REPAIR_PASSES=$(REPAIR_PASSES) \
 		ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_DR_ITERATIONS=$(ROUTE_DR_ITERATIONS) \
 		ANTENNA_DIODE=$(ANTENNA_DIODE) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+$(BUILD)/final.stamp: FORCE | $(BUILD)
+	@$(STAMP) $@ flow/final.tcl flow/eco_procs.tcl $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' HOLD_MARGIN=$(HOLD_MARGIN) \
+		'PLACE_DONT_USE=$(PLACE_DONT_USE)' ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_DR_ITERATIONS=$(ROUTE_DR_ITERATIONS) \
+		ANTENNA_DIODE=$(ANTENNA_DIODE) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) MIN_LAYER=$(MIN_LAYER) \
+		MAX_LAYER=$(MAX_LAYER) CTS_MIN_LAYER=$(CTS_MIN_LAYER) ROUTE_ADJUST_METAL2=$(ROUTE_ADJUST_METAL2) \
+		ROUTE_ADJUST_METAL3=$(ROUTE_ADJUST_METAL3) ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER)
 PYTHON_EXE ?= python3
 export CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
@@ -121,17 +127,25 @@ $(BUILD)/groute.odb: $(BUILD)/shift_hold.odb $(BUILD)/groute.stamp
 	$(OPENROAD) -log $(BUILD)/groute.log flow/groute.tcl
 
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
-# The final stage is the scripted ECO on the routed database. It writes the
-# final database, its DEF and its netlist.
+# The ECO stage is the scripted functional ECO on the routed database, and
+# the final stage repairs shift-mode hold on it and writes the final
+# database, its DEF and its netlist.
 FINAL_REPORTS = $(foreach mode,func shift bist,$(foreach corner,slow fast,$(BUILD)/final_$(mode)_$(corner).rpt))
 final: $(BUILD)/final.odb $(FINAL_REPORTS)
 $(BUILD)/route.spef: $(BUILD)/route.odb flow/extract.tcl
 	STAGE=route $(OPENROAD) -log $(BUILD)/extract_route.log flow/extract.tcl
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/final.stamp
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/eco.stamp
+	$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+
+$(BUILD)/eco.spef: $(BUILD)/eco.odb flow/extract.tcl
+	STAGE=eco $(OPENROAD) -log $(BUILD)/extract_eco.log flow/extract.tcl
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/final.stamp
 	$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl
 
 # The final stage writes its DEF and netlist with the database

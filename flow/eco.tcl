@@ -1,0 +1,158 @@
+# Functional ECO on the routed database: timing repair from extracted
+# parasitics, the record clock's trunk rule and antenna diodes. The final
+# stage then repairs shift-mode hold and writes the final database.
+source flow/common.tcl
+source flow/eco_procs.tcl
+set ::env(ECO_NAME) eco
+read_stage route 1
+
+set block [ord::get_db_block]
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(PLACE_DONT_USE)]
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS_MIN_LAYER)-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
+read_spef -corner slow $::env(BUILD)/route.spef
+read_spef -corner fast $::env(BUILD)/route.spef
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+
+
+# ECO round
+# Timing repair where the routed slack is negative, the record clock's trunk
+# rule, and diodes where the routed wires break the antenna rule, all in one
+# incremental routing pass.
+remove_fillers
+set before [instance_masters]
+global_route -start_incremental
+# Slew, capacitance and fanout from the routed wires: sign-off found 497
+# slew and 77 capacitance misses on run 012, whose ECO left this out.
+repair_design
+
+# Clock fanout
+# The tree builder left the first buffer of the SPI tree driving 16 buffers
+# (runs 012 and 013), over the kit's fanout limit of 8, and repair leaves
+# clock nets alone. Each such net's loads are split by position into equal
+# groups of at most 8, each behind a buffer of the driver's kind, so that
+# every load gets the same added delay.
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} {
+    error "clock net [$net getName] has [llength $loads] loads behind $master, which this stage does not split"
+  }
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {
+      set iterm [lindex $load 2]
+      sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    insert_buffer -buffer_cell $master -net [sta::find_net [$net getName]] -load_pins $pins \
+      -buffer_name clock_split_$splits
+    incr splits
+  }
+  puts "clock fanout: [$net getName] split into $groups groups"
+}
+
+if {$setup_slack < 0 || $hold_slack < 0} {
+  # Useful skew
+  # The label-list read ends in a 256-way OR tree spread over the segmenter,
+  # whose weak gates drive long wires that repair cannot buffer (-0.69 ns
+  # after 100 passes on the first floorplan). Its capture registers start
+  # paths with over 4 ns to spare, so where one of them still misses setup
+  # on the routed wires, its clock pin is fed through two delay cells, about
+  # 0.9 ns later at the slow corner and 0.4 ns at the fast one. Registers
+  # that meet setup keep their clock.
+  set skewed 0
+  foreach inst [$block getInsts] {
+    if {![string match $::env(SKEW_REGISTERS) [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set slack [get_property [sta::find_pin "[$inst getName]/D"] slack_max]
+    puts "useful skew: [$inst getName] setup slack $slack"
+    if {$slack >= 0} continue
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    lassign [$inst getLocation] x y
+    foreach cell $::env(SKEW_CELLS) {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "skew_${skewed}_$cell"]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $net
+      set net [odb::dbNet_create $block "skew_${skewed}_${cell}_net"]
+      $net setSigType CLOCK
+      [$delay findITerm X] connect $net
+      connect_supplies $delay
+      set_dont_touch [get_cells [$delay getName]]
+    }
+    $clock_pin connect $net
+    incr skewed
+  }
+  puts "useful skew: $skewed clock pins delayed"
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+  }
+}
+
+# Forwarded clock trunk
+# rec_clk runs from its divider flip-flop at the east pads through the pad
+# driver to its pad. Those nets take the trunk rule as well, and lose their
+# wires here to be routed again under it.
+set net [[$block findBTerm rec_clk] getNet]
+foreach iterm [$net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "pad" && [[[$iterm getInst] getMaster] isPad]} {
+    set net [[[$iterm getInst] findITerm c2p] getNet]
+  }
+}
+set forwarded {}
+while {$net ne "NULL"} {
+  lappend forwarded $net
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isSequential]} break
+  set inputs [lmap iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    $iterm getNet
+  }]
+  if {[llength $inputs] != 1} break
+  set net [lindex $inputs 0]
+}
+foreach net $forwarded {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "clock trunk: [$net getName]"
+}
+
+check_antennas -report_file $::env(BUILD)/eco_antenna_routed.rpt
+puts "antenna diodes: [add_antenna_diodes $::env(BUILD)/eco_antenna_routed.rpt]"
+reroute_changed $before
+antenna_rounds
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_stage eco

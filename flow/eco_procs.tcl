@@ -1,0 +1,130 @@
+# Procedures shared by the ECO stages on the routed database.
+# ECO_NAME names the stage's reports.
+
+# Cells before an edit, by name and master
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalise the new and resized cells, with every other cell locked, take the
+# wires off each net whose pins changed, and route those nets again, first
+# globally (ending the incremental session that the caller began) and then
+# in detail.
+proc reroute_changed {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
+  global_route -end_incremental
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route \
+    -output_drc $::env(BUILD)/$::env(ECO_NAME)_drc.rpt \
+    -droute_end_iter $::env(ROUTE_DR_ITERATIONS) \
+    -verbose 1
+  set_thread_count $::env(THREADS)
+}
+
+# Antenna diodes from the routed wires
+# Global routing's antenna repair sees its own guides, and the detailed
+# router's wires differ: 56 nets broke the rule on run 012's routed database.
+# Each gate pin that the check reports gets a diode beside its cell, on the
+# pin's net. A report line that cannot be placed stops the stage.
+proc add_antenna_diodes {report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+  set pins [dict create]
+  set net ""
+  set pin ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net $name
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst_name pin_name]} {
+      set pin [list $inst_name $pin_name $net]
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$pin eq ""} {
+        error "$report: a violation outside a pin: $line"
+      }
+      dict set pins [lrange $pin 0 1] [lindex $pin 2]
+    }
+  }
+  close $file
+  set count 0
+  dict for {key net_name} $pins {
+    lassign $key inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "$report names $inst_name and $net_name, which the database does not have"
+    }
+    set diode [odb::dbInst_create $block $master "eco_diode_[incr ::eco_diodes]"]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  return $count
+}
+set ::eco_diodes 0
+
+# Rounds of diodes on the routed wires: rerouted nets can break the rule
+# again, so the check runs again after each round's routing.
+proc antenna_rounds {} {
+  set report $::env(BUILD)/$::env(ECO_NAME)_antenna_routed.rpt
+  for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+    if {[check_antennas -report_file $report] == 0} break
+    set before [instance_masters]
+    global_route -start_incremental
+    puts "antenna diodes, round $round: [add_antenna_diodes $report]"
+    reroute_changed $before
+  }
+}
+
+# Cells added in an ECO take their supplies from the global connection
+# rules; a cell marked dont_touch is skipped by global_connect (run 012),
+# so its pins are joined here.
+proc connect_supplies {inst} {
+  set block [ord::get_db_block]
+  foreach {pin net} {VDD VDD VSS VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      $iterm connect [$block findNet $net]
+    }
+  }
+}
