@@ -40,6 +40,20 @@ set camera_inputs [get_ports {cam_d0[*] cam_d1[*] cam_d2[*] cam_d3[*] cam_fval c
 set_input_delay -clock cam_clk -max 4.5 $camera_inputs
 set_input_delay -clock cam_clk -min 1.0 $camera_inputs
 
+# Scan inputs in this mode
+# The first flip-flop of each chain takes its scan data from a cam_d0 pad.
+# A scan flip-flop passes SCD only while its SCE is high, and every SCE is
+# driven from scan_en, held low above; the kit's Liberty puts no condition
+# on the SCD setup and hold checks, so the timer would still hold the scan
+# input, with the hold delay that shift mode needs on it, to the camera's
+# budget (-3.6 ns on the final database of run 012). Shift mode times these
+# paths. The chains are stitched after placement, so before that there is
+# no SCD pin and no exception.
+set scan_data_pins [get_pins -quiet */SCD]
+if {[llength $scan_data_pins]} {
+  set_false_path -from [get_ports {cam_d0[*]}] -to $scan_data_pins
+}
+
 # Record port against the forwarded clock at its pin
 set record_outputs [get_ports {rec_data[*] rec_valid}]
 set_output_delay -clock rec_clk -max 7.0 $record_outputs
