@@ -149,6 +149,16 @@ foreach net $forwarded {
   puts "clock trunk: [$net getName]"
 }
 
+# The pad trunks were routed globally without their rule and in detail with
+# it, and on run 012 two of them (cam_clk_core and u_core.cam_clk_int) came
+# out open with no violation reported. Every net with a rule therefore loses
+# its wires here and is routed again, globally with the rule this time.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  puts "clock trunk rerouted: [$net getName]"
+}
+
 check_antennas -report_file $::env(BUILD)/eco_antenna_routed.rpt
 puts "antenna diodes: [add_antenna_diodes $::env(BUILD)/eco_antenna_routed.rpt]"
 reroute_changed $before
