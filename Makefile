@@ -185,7 +185,7 @@ check-four-state: $(NETLIST)
 FINAL_DB ?= $(BUILD)/final.odb
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)/gic
 
-.PHONY: check-em check-trunk check-utilization
+.PHONY: check-em check-trunk check-utilization check-layers
 check-em:
 	openroad -python -no_init -no_splash scripts/power/check_em_ir.py --db $(FINAL_DB) --run $(SIGNOFF_RUN) \
 		--lef $(TECH_LEF) --report $(BUILD)/em_ir.rpt $(if $(EM_NARROW),--narrow $(EM_NARROW))
@@ -197,7 +197,12 @@ check-trunk:
 check-utilization:
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/power/check_utilization.tcl
 
-OWN_CHECKS = check-floorplan check-scan check-bist check-four-state check-em check-trunk check-utilization
+# Signal wires on Metal1 to MAX_LAYER only; LAYER_LIMIT=Metal4 shows it failing.
+FINAL_DEF ?= $(BUILD)/final.def
+check-layers:
+	python3 scripts/check_layers.py --def $(FINAL_DEF) --lef $(TECH_LEF) --top $(or $(LAYER_LIMIT),$(MAX_LAYER))
+
+OWN_CHECKS = check-floorplan check-scan check-bist check-four-state check-em check-trunk check-utilization check-layers
 signoff: $(BUILD)/final.gds $(FINAL_REPORTS)
 	SIGNOFF_OUT=$(SIGNOFF_OUT) THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff_all $(OWN_CHECKS)
 
