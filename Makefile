@@ -191,7 +191,7 @@ check-em:
 		--lef $(TECH_LEF) --report $(BUILD)/em_ir.rpt $(if $(EM_NARROW),--narrow $(EM_NARROW))
 
 check-trunk:
-	CHECK_DB=$(FINAL_DB) SIGNOFF_RUN=$(SIGNOFF_RUN) 'TRUNK_SDCS=$(SDC_FILES)' 'TRUNK_NARROW=$(TRUNK_NARROW)' \
+	CHECK_DB=$(FINAL_DB) SIGNOFF_RUN=$(SIGNOFF_RUN) TRUNK_SDCS='$(SDC_FILES)' TRUNK_NARROW='$(TRUNK_NARROW)' \
 		$(OPENROAD) scripts/power/check_trunk.tcl
 
 check-utilization:

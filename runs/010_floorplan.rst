@@ -115,3 +115,59 @@ repair of both modes followed:
   28.8% in run 008; 8.76 m of wire.
 - Antenna repair after global routing: 348 violations, then 238 after 133
   jumpers, none after four rounds with 536 diodes and 140 jumpers in all.
+
+Run 012 to GDS and sign-off
+---------------------------
+
+Run 012 went on with ``make route`` (commit fd6b655), then ``make final`` with
+the ECO of commit 0175520 and ``make signoff`` (``signoff run`` and the own
+checks) on that checkout.
+
+- Detailed routing on 8 threads: 27,382 violations after the first
+  iteration, then 4,897, 3,736, 56, 1, 1 and none after the seventh, in
+  27 minutes 50 seconds. The antenna check on its wires then found 56 nets
+  (59 gate pins) over the rule, which the ECO mended with 74, 19 and 2 diodes
+  in three rounds; its database had no routing violation and no antenna
+  violation.
+- Timing on the routed wires (OpenRCX with the flow's rules, which are the
+  ones sign-off uses, and the same capacitance on the nets compared): setup
+  -4.9 ns before the ECO. The worst nets were two-pin nets of 300 to 650 um
+  driven by single-drive gates, whose capacitance was up to 2.6 times the
+  placer's estimate, while the median net matched it (0.176 fF per um of
+  half-perimeter extracted against 0.173 estimated). They ran from cells in
+  the 60 um strip below the lower line-store row to loads in the plane
+  channels, around the macros. After the ECO, core_clk met setup by 2.23 ns
+  at the slow corner in the flow's report.
+- The useful skew of the ECO delayed six label-fetch clocks, which then
+  missed hold by up to 0.19 ns at the slow corner.
+
+``signoff run`` (79 minutes on 4 threads) passed design, size, bench,
+coverage, mutants, sdc, constrained and exceptions. Structure, equivalence,
+rtl, crossings, placement, macros, antenna, power, corners and gate-level
+simulation failed only because their pending rows no longer had anything
+to cover. The misses were:
+
+- slack: setup -3.64 ns in func and bist from cam_d0 to each chain head's SCD
+  pin, which the kit's Liberty checks whatever SCE holds; the cam_if pixel
+  registers behind the same pads at -1.8 ns (the scan input's hold buffers
+  sat on the shared pad net); rec_data outputs -0.84 ns (an inv_1 driving
+  320 fF to the east pads); shift-mode hold -0.13 ns at the scan inputs.
+- routing and lvs: cam_clk_core and u_core.cam_clk_int open, both trunks
+  routed globally without their rule and in detail with it, with no
+  violation reported; four Metal2 shorts where the trunk rule's wide wire met
+  the pad cell at its pin; all 62 ports counted above Metal5, because the
+  bond pads' pins are on TopMetal2.
+- electrical: 497 slew and 77 capacitance misses at the slow corner, and a
+  fanout of 16 on the first buffer of the SPI tree.
+- clocks: clock-pin slew up to 331 ps at typical on camera-FIFO registers
+  whose leaf net spans 400 um of the strip below the line store.
+- grid and ir: the twelve useful-skew cells had no supply connection
+  (global_connect skips dont_touch cells), so ir stopped and the own EM
+  check had no current files.
+- drc: Metal2 under its global 35% (M2.j), and 8 to 24 windows per metal
+  under the 25% coverage of MFil.h: the fill's 4 um squares find little room
+  between routed wires.
+- Own checks: floorplan, scan shift, BIST, four-state simulation and
+  utilization passed on the final netlist and database; the EM check failed
+  for want of the IR files, and the trunk check did not start (a quoting
+  error in its make rule).

@@ -31,6 +31,13 @@ METALS = [
 ]
 DRAWN, PIN, FILL = 0, 2, 22
 
+# Second pass on Metal1 to Metal5: squares of 1.2 um at a 2 um pitch in what
+# the first pass leaves between wires (the filler rules ask 1 um of width
+# and 0.42 um of space). Without it the routed core of run 012 stayed under
+# the 25% coverage of MFil.h in 8 to 24 windows per layer, and Metal2 under
+# its global 35% (M2.j).
+FINE_SIDE, FINE_PITCH = 1.2, 2.0
+
 # Inset from the die edge, inside the seal ring, and space to the ring's
 # shapes (Seal.b asks 4.9 um of Activ). The northeast keep-out is filled
 # like the rest of the core, because without it the 800 um windows at that
@@ -146,8 +153,13 @@ def add_fill(layout, top, blocks, seal, threads, log):
                 shapes = top.begin_shapes_rec(index)
                 shapes.unselect_cells(skipped)
                 drawn.append(shapes)
-        filled[(layer, FILL)] = fit_grid(layout, die, (side, side), (pitch, pitch),
-                                         area, blocked, drawn, space, threads)
+        coarse = fit_grid(layout, die, (side, side), (pitch, pitch),
+                          area, blocked, drawn, space, threads)
+        if name.startswith("Metal"):
+            fine = fit_grid(layout, die, (FINE_SIDE, FINE_SIDE), (FINE_PITCH, FINE_PITCH),
+                            area, blocked, drawn + [coarse], space, threads)
+            coarse += fine
+        filled[(layer, FILL)] = coarse
         log(f"{name} fill ready")
 
     for (layer, datatype), shapes in filled.items():
