@@ -11,6 +11,14 @@ set ::env(FLOW_SDC) flow/sdc/shift.sdc
 read_stage eco 1
 set_case_analysis 1 [get_ports scan_en]
 
+# Diodes of this stage are numbered on from the ECO stage's, whose names
+# they would otherwise repeat (dbInst_create then returns NULL; run 013).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^eco_diode_(\d+)$} [$inst getName] -> number] && $number > $::eco_diodes} {
+    set ::eco_diodes $number
+  }
+}
+
 set block [ord::get_db_block]
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(PLACE_DONT_USE)]
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS_MIN_LAYER)-$::env(MAX_LAYER)
