@@ -10,59 +10,65 @@ status are reached over an SPI slave. The core runs at 115 MHz and holds twelve
 SRAM macros: eight 512x64 line-store memories and four 256x32 two-port memories for
 the defect table.
 
-![layout after the clock trees](runs/tree.png)
+![routed chip, run 012](runs/routed012.png)
 
-The picture is the chip after the clock trees and hold repair (run 007), the
-database that routing starts from: the pad ring, the four table macros along the
-north edge, the two columns of line-store pairs below them, standard cells in every
-channel and the empty northeast keep-out.
+The picture is the routed chip of run 012 after its ECO, without the power grid
+(`flow/picture.tcl` on its final database, reduced to 800 pixels and 64 colours
+with ImageMagick's `convert`): the pad ring, the four table macros along the north
+edge, the west line-store column on the core's west edge and the east column beside
+the record port's strip, and the northeast keep-out. Metal5 crosses the macro rows
+horizontally; the logic between the columns and above them is one area, and the
+densest wiring runs up through the middle.
 
 ## Status
 
 The RTL is frozen at commit 0f5c54c (the one-hot label-list select). Later RTL
 changes need a reason from a report, a review or a failing test. The one change
 since, commit 4b068a3, drops a constant register that signoff's rtl check reported;
-bench, coverage and mutants pass on it, and it is not yet synthesized.
+the rtl check passes on the netlists of runs 012 and 013.
 
-The design is not signed off. The flow now runs from synthesis through clock trees,
-shift-mode hold repair, global and detailed routing, the ECO stage and GDS
-streaming, and `make signoff` runs the `signoff` command and the project's own
-checks. The first full pass (runs 007 and 008) is recorded in runs/: global routing
-leaves overflow over the line-store macros, because logic on both sides of a macro
-row must detour to a vertical channel, and that is the main open problem.
+The design is not signed off. The flow runs from synthesis to a GDS with seal ring
+and fill: clock trees, shift-mode hold repair, global routing with repair and
+antenna diodes, detailed routing, a functional ECO on the routed database
+(`make eco`), a shift-mode hold ECO that writes the final database (`make final`),
+and streaming (`make gds`). Runs 010 to 012 reworked the floorplan so that the logic
+area is one piece (runs/010_floorplan.rst): global routing now ends with no overflow
+in about two minutes, and detailed routing with no violation in seven iterations.
+Run 012 reached GDS and the first full `make signoff`; its misses, each with its
+cause and the change made for it, stand in signoff/pending. Run 013 is the pass with
+those changes.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from `signoff run` on the working tree of
-commit 910e20c, whose RTL is that of 0f5c54c. Placement figures come from run 006
-(`make place` on a clean checkout of commit 0f5c54c), clock-tree figures from run
-007 (commit 1d05aa3) and global-routing figures from run 008 (route stage of commit
-a16ddcc with `ANTENNA_ROUNDS=0`, on the database of run 007). Both runs used `flow/place.tcl` as of commit
-1aa9453. The crossings, structure, equivalence and rtl figures come from `signoff
-run --only` on the run-007 database after the tree.
+Bench, coverage and mutant figures come from the sign-off run of run 012 (`make
+signoff` on a checkout of commit 0175520, whose RTL is that of 4b068a3). Placement,
+clock-tree, routing and sign-off figures come from run 012 (`make final` with the
+stages of commits fd6b655 and 0175520). The run records are in runs/.
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| bench, all twelve runs | pass on RTL | pass (`signoff run --only design,bench`) | met |
+| bench, all twelve runs | pass on RTL | pass (run 012 sign-off) | met |
 | line cycles | at most 1,088 | 1,035 (`bench_line_cycles`, workload run) | met |
-| coverage | 90% lines and branches | pass | met |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | met |
+| coverage | 90% lines and branches | pass (run 012 sign-off) | met |
+| mutants | 26 of 30, 14 of 20 control | pass (run 012 sign-off) | met |
 | cells | about 31,000 planned, ceiling 62,000 | about 59,600 logic cells | ceiling met, plan exceeded |
-| macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met at placement |
-| utilization | 53% of the core less the keep-out | 51.3% at placement (run 005), 55.8% after the tree and hold repair (run 007) | within 3 points |
-| setup at 115 MHz, slow corner | slack at least 0 (about -0.43 ns at placement) | -0.70 ns at placement (run 006), -0.69 ns after the tree (run 007) | open |
-| global routing | no overflow | 1,411 after 15 rounds (run 008) | open |
-| constraints (`--early`) | pass | pass (CI on commit 0109023) | met |
-| crossings, structure, equivalence | pass | pass on the run-007 database after the tree | met there |
-| netlist against RTL (`rtl`) | pass | 32 map registers differ, from a constant register that synthesis removes | open |
-| routing, DRC, LVS, seal ring, fill | clean GDS | detailed routing of run 008 levelled off at about 1,600 violations after 10 iterations, and had not ended; streaming with seal ring and fill passed signoff's drc on the run-005 placement | open |
-| antennas | no violation | repair left out of run 008 (its reroute through the congested channels ran over 30 minutes) | open |
-| IR drop at 1.25 times peak | 2% per rail | check written, not yet run on this chip | open |
-| electromigration at 1.25 times peak | 60% of the LEF's DC limit | check written, not yet run on this chip | open |
-| clock-trunk current | 60% of the LEF's DC limit | check written, not yet run on this chip | open |
-| BIST on the final netlist | pass on all twelve macros | passes on the run-005 netlist | open |
-| scan shift through eight chains | pass on the final netlist | passes on the run-005 netlist | open |
-| four-state simulation | no unknown control output after reset | passes on the run-005 netlist | open |
+| macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met |
+| utilization | 53% of the core less the keep-out | 52.4% after the tree and hold repair (run 012), on the freeze outline (core 2,509.92 um) | met |
+| setup at 115 MHz, slow corner | slack at least 0 | core_clk +2.23 ns after the ECO in the flow's report (run 012); sign-off: -3.64 ns on the scan inputs' SCD paths, -1.8 ns on cam_if, -0.84 ns on rec_data | open |
+| hold, every mode and corner | slack at least 0 | sign-off: -0.13 ns in shift mode at the scan inputs (run 012) | open |
+| global routing | no overflow | none after 6 rounds (run 012) | met |
+| detailed routing | no violation | none after 7 iterations (run 012); sign-off found two open clock trunks and four shorts at a pad pin | open |
+| antennas | no violation | none after the ECO's diodes (run 012 sign-off) | met |
+| DRC with seal ring and fill | clean | main deck clean; Metal2 to Metal5 fill coverage under 25% in 8 to 24 windows per layer, Metal2 under its global 35% (run 012) | open |
+| LVS | clean | two open clock trunks (run 012) | open |
+| equivalence, structure, crossings, rtl, gate-level simulation | pass | pass (run 012 sign-off) | met |
+| IR drop at 1.25 times peak | 2% per rail | not run: twelve cells without supply pins stopped it (run 012) | open |
+| electromigration at 1.25 times peak | 60% of the LEF's DC limit | not run for want of IR files (run 012) | open |
+| clock-trunk current | 60% of the LEF's DC limit | not run (make rule error, fixed) | open |
+| BIST on the final netlist | pass on all twelve macros | pass (run 012) | met |
+| scan shift through eight chains | pass on the final netlist | pass (run 012) | met |
+| four-state simulation | no unknown control output after reset | pass (run 012) | met |
+| signal layers | Metal1 to Metal5 | pass, 88,459 nets (`make check-layers` on run 012) | met |
 
 Timing sign-off is flat, because the chip is one level with no hardened blocks.
 Sign-off leaves out the kit's extra DRC rules (`extra_rules = false`), as a release
@@ -99,17 +105,20 @@ The test command, which `.ci/run` runs on a clean checkout:
 ```
 
 It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement (`make place`), `signoff run signoff/gic.toml
---early` on the placed database and `make check-floorplan`. On a clean checkout of
-commit 0109023, with an empty HOME, all four steps passed in 23 minutes (447 s,
-804 s, 97 s and 19 s).
+the flow through the clock trees and the shift-mode hold repair (`make place
+shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
+`make check-floorplan` on the database after the hold repair. On a clean checkout of
+commit 0109023, when the flow step stopped at placement and the floorplan check
+read the placed database, all four steps passed in 23 minutes (447 s, 804 s, 97 s
+and 19 s); the present form has not yet run to its end.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
 the slow, typical and fast corners) and the project's own checks, and prints one
-line for each. The stages are `make synth floorplan scan pdn place cts shift_hold
-route final gds`, each saving a database under `build/gic`, and each is run again
-when the content of its scripts or settings changes. The own checks are `make
-check-floorplan check-scan check-bist check-four-state check-em check-trunk
-check-utilization`. `python3 -m unittest` runs the model's self-tests, and
+line for each. `make signoff RECORD=1` renews runs/signoff.csv. The stages are
+`make synth floorplan scan pdn place cts shift_hold groute route eco final gds`,
+each saving a database under `build/gic`, and each is run again when the content of
+its scripts or settings changes. The own checks are `make check-floorplan
+check-scan check-bist check-four-state check-em check-trunk check-utilization
+check-layers`. `python3 -m unittest` runs the model's self-tests, and
 `python3 model/gen_cases.py --check` confirms the committed cases.
