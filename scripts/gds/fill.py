@@ -31,6 +31,13 @@ METALS = [
 ]
 DRAWN, PIN, FILL = 0, 2, 22
 
+# The SRAM macros draw nothing on Metal5 or above (their abstracts block
+# Metal1 to Metal4), so Metal5 is filled over them, clear of the grid's
+# straps and the wires that cross them. Over the line-store columns Metal5
+# stayed under MFil.h's 25% in 15 windows without it (run 012).
+OPEN_ABOVE_MACROS = ("Metal5",)
+MACRO_PREFIX = "RM_IHPSG13"
+
 # Second pass on Metal1 to Metal5: squares of 1.2 um at a 2 um pitch in what
 # the first pass leaves between wires (the filler rules ask 1 um of width
 # and 0.42 um of space). Without it the routed core of run 012 stayed under
@@ -107,6 +114,7 @@ def add_fill(layout, top, blocks, seal, threads, log):
     # Blocks (macros, pad cells, corners, I/O fillers, bond pads) take no
     # fill at all. Their GDS boxes are used, which cover every layer.
     block_boxes = db.Region()
+    pad_boxes = db.Region()
     cell_boxes = db.Region()
     block_cells = set()
     other_cells = set()
@@ -114,11 +122,14 @@ def add_fill(layout, top, blocks, seal, threads, log):
         name = instance.cell.name
         if name in blocks:
             block_boxes.insert(instance.bbox())
+            if not name.startswith(MACRO_PREFIX):
+                pad_boxes.insert(instance.bbox())
             block_cells.add(instance.cell_index)
         elif not name.startswith("VIA_"):
             cell_boxes.insert(instance.bbox())
             other_cells.add(instance.cell_index)
     block_boxes.merge()
+    pad_boxes.merge()
     cell_boxes.merge()
     filled = {}
 
@@ -141,7 +152,7 @@ def add_fill(layout, top, blocks, seal, threads, log):
 
     # Metals
     for name, layer, side, pitch, space in METALS:
-        blocked = block_boxes.sized(um(space))
+        blocked = (pad_boxes if name in OPEN_ABOVE_MACROS else block_boxes).sized(um(space))
         skipped = list(block_cells)
         if name == "Metal1":
             blocked += cell_boxes.sized(um(space))
