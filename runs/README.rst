@@ -108,6 +108,46 @@ Overflow is the global router's total after its last round.
      - see record
      - about 94,000
      - `008_routing.rst`_
+   * - 010
+     - placement, west column on the core's edge, plane channels of 200 um
+     - -0.86
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `010_floorplan.rst`_
+   * - 011
+     - global routing, columns set in from both sides, channels of 200 um
+     - -0.07
+     - n/a
+     - n/a
+     - 4,001
+     - n/a
+     - n/a
+     - n/a
+     - `010_floorplan.rst`_
+   * - 012
+     - GDS and first make signoff, west column on the edge, channels of 250 um
+     - -0.11 at placement; -4.9 routed before the ECO; core_clk +2.23 after it
+     - see record
+     - +0.001 after the tree; sign-off -0.13 shift
+     - 0
+     - none after 7 iterations; sign-off: 2 open trunks, 4 shorts
+     - 1.585 after hold repair
+     - see record
+     - `010_floorplan.rst`_
+   * - 013
+     - no rows below the line store, repair at global routing, two-stage ECO; final stage running at the end of the session
+     - -0.57 at placement; -0.50 after the tree; -2.84 after the ECO, all on the scan inputs' SCD paths
+     - see record
+     - +0.03 after the tree, +0.05 shift; -0.37 shift before the final stage
+     - 0
+     - none after 8 iterations
+     - see record
+     - see record
+     - `013_second_pass.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst
 .. _003_mutants.rst: 003_mutants.rst
@@ -116,3 +156,5 @@ Overflow is the global router's total after its last round.
 .. _006_one_hot_fetch.rst: 006_one_hot_fetch.rst
 .. _007_clock_tree_and_congestion.rst: 007_clock_tree_and_congestion.rst
 .. _008_routing.rst: 008_routing.rst
+.. _010_floorplan.rst: 010_floorplan.rst
+.. _013_second_pass.rst: 013_second_pass.rst
