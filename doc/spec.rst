@@ -957,17 +957,16 @@ Placement
         |                                                                |
         |  segmenter, depth, closure and grading, SPI, registers, BIST   |
         |                                                                |
-   1446 +--------------------+               +--------------------+      |
+   1386 +--------------------+               +--------------------+      |
         | ls2_hi   R0        |               | ls3_hi   R0        |      |
         | plane 2 channel    |  segmenter,   | plane 3 channel    |      |
         | ls2_lo   MX        |  camera FIFO  | ls3_lo   MX        |record|
-    813 +--------------------+               +--------------------+ port |
-    732 +--------------------+               +--------------------+      |
+    752 +--------------------+               +--------------------+ port |
+    672 +--------------------+               +--------------------+      |
         | ls0_hi   R0        |               | ls1_hi   R0        |      |
         | plane 0 channel    |               | plane 1 channel    |      |
         | ls0_lo   MX        |               | ls1_lo   MX        |      |
-     98 +--------------------+               +--------------------+      |
-        | cam_if                                                         |
+     42 +--------------------+  camera if.   +--------------------+      |
       0 +----------------------------------------------------------------+
         0                  785             1444                2228   2510 x, um
 
@@ -1004,19 +1003,19 @@ places the connections favour rather than fences.
    * - ``ls0_lo``, ``ls1_lo``
      - MX
      - 0.42, 1,443.78
-     - 98.28
+     - 41.58
    * - ``ls0_hi``, ``ls1_hi``
      - R0
      - 0.42, 1,443.78
-     - 540.54
+     - 480.06
    * - ``ls2_lo``, ``ls3_lo``
      - MX
      - 0.42, 1,443.78
-     - 812.70
+     - 752.22
    * - ``ls2_hi``, ``ls3_hi``
      - R0
      - 0.42, 1,443.78
-     - 1,254.96
+     - 1,194.48
    * - ``dt0``, ``dt2``
      - MX
      - 200.72, 1,104.56
@@ -1027,7 +1026,7 @@ places the connections favour rather than fences.
      - 2,343.60
 
 Coordinates are those of the placed outline in the core, for the 2,509.92 um core, as
-the floorplan stage of run 012 reported them. The floorplan script derives them from
+the floorplan stage of run 013 reported them. The floorplan script derives them from
 the core size, the macro sizes and the settings below, and snaps them to the placement
 grid.
 
@@ -1037,8 +1036,10 @@ grid.
   slack (run 010).
 - The width left beside the two plane columns (941 um) is split 0% to the west, 70%
   between the columns and 30% to the east, where the record port lies. The lower band
-  starts 100 um above the core's south edge, and the two bands are 80 um apart, two
-  halos, so that no cell row lies between the backs of the macros.
+  starts 40 um above the core's south edge, one halo, so that no cell row lies below
+  it: in run 012, with 100 um, the cells of that strip reached their loads in the
+  plane channels only around the macros. The two bands are 80 um apart, two halos,
+  so that no cell row lies between the backs of the macros.
 - The table pairs lie 30 um below the core's north edge, with three equal gaps of
   201 um across the width west of the keep-out. The gaps carry the clock and the north
   pads' signals into the core.

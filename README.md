@@ -35,8 +35,10 @@ and streaming (`make gds`). Runs 010 to 012 reworked the floorplan so that the l
 area is one piece (runs/010_floorplan.rst): global routing now ends with no overflow
 in about two minutes, and detailed routing with no violation in seven iterations.
 Run 012 reached GDS and the first full `make signoff`; its misses, each with its
-cause and the change made for it, stand in signoff/pending. Run 013 is the pass with
-those changes.
+cause and the change made for it, stand in signoff/pending. Run 013, the pass with
+those changes (runs/013_second_pass.rst), routed with no violation and passed its
+functional ECO; its final stage was still running when this was written, so no
+GDS or sign-off run of it exists yet, and none of the README's figures comes from it.
 
 ## Targets and results
 
