@@ -47,9 +47,18 @@ Figures
   three rounds.
 - Final stage: shift-mode hold -0.369 ns on the ECO's database (147
   endpoints). Its first try stopped at its antenna round, because its diode
-  names repeated the ECO stage's (fixed in commit 8b530b9); the second was
-  running when the session ended, so there is no final database, GDS or
-  sign-off run of this pass yet.
+  names repeated the ECO stage's (fixed in commit 8b530b9); the second, on 8
+  threads, repaired hold, rerouted 465 nets, placed one more diode and wrote
+  the final database with no antenna violation.
+- The flow's final reports (one corner loaded, functional SDC of commit
+  59eae60): core_clk setup +2.24 ns and rec_data +0.42 ns at the slow corner;
+  cam_if.pixel_q[0] -0.44 ns; the scan inputs' SCD paths -2.59 ns, which the
+  later SDC declares false; hold -0.17 ns at the slow corner and -0.11 ns at
+  the fast one on label-fetch registers, whose clocks the ECO had delayed for
+  useful skew before its setup repair, which then met setup without it. The
+  next pass should leave the skew out (``SKEW_REGISTERS`` empty).
+- GDS and sign-off were started after the final stage and had not ended when
+  the session closed, so no sign-off figure of this pass exists yet.
 
 Fill
 ----
