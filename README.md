@@ -36,9 +36,10 @@ area is one piece (runs/010_floorplan.rst): global routing now ends with no over
 in about two minutes, and detailed routing with no violation in seven iterations.
 Run 012 reached GDS and the first full `make signoff`; its misses, each with its
 cause and the change made for it, stand in signoff/pending. Run 013, the pass with
-those changes (runs/013_second_pass.rst), routed with no violation and passed its
-functional ECO; its final stage was still running when this was written, so no
-GDS or sign-off run of it exists yet, and none of the README's figures comes from it.
+those changes (runs/013_second_pass.rst), routed with no violation and wrote its
+final database (core_clk setup +2.24 ns in the flow's report, hold -0.17 ns on
+label-fetch registers delayed for useful skew); its GDS and sign-off run had not
+ended when this was written, so none of the README's figures comes from it.
 
 ## Targets and results
 
