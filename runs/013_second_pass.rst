@@ -9,8 +9,8 @@ checkout, stage by stage as the changes landed:
 - ``make route`` on the same commit, on 8 routing threads;
 - the ECO stage of commit 2169092, the final stage of commit 8b530b9, on 8
   threads, both with the functional SDC of commit 59eae60, so that make did not
-  rebuild the earlier stages. That SDC lacks only the exception of commit
-  092f5e6 for the scan inputs' SCD paths.
+  rebuild the earlier stages. That SDC lacks only the exception for the scan
+  inputs' SCD paths (a 40 ns bound while scan_en is low).
 
 Changes against run 012
 -----------------------
@@ -53,7 +53,7 @@ Figures
 - The flow's final reports (one corner loaded, functional SDC of commit
   59eae60): core_clk setup +2.24 ns and rec_data +0.42 ns at the slow corner;
   cam_if.pixel_q[0] -0.44 ns; the scan inputs' SCD paths -2.59 ns, which the
-  later SDC declares false; hold -0.17 ns at the slow corner and -0.11 ns at
+  later SDC bounds at 40 ns; hold -0.17 ns at the slow corner and -0.11 ns at
   the fast one on label-fetch registers, whose clocks the ECO had delayed for
   useful skew before its setup repair, which then met setup without it. The
   next pass should leave the skew out (``SKEW_REGISTERS`` empty).

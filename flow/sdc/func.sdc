@@ -46,12 +46,14 @@ set_input_delay -clock cam_clk -min 1.0 $camera_inputs
 # driven from scan_en, held low above; the kit's Liberty puts no condition
 # on the SCD setup and hold checks, so the timer would still hold the scan
 # input, with the hold delay that shift mode needs on it, to the camera's
-# budget (-3.6 ns on the final database of run 012). Shift mode times these
-# paths. The chains are stitched after placement, so before that there is
-# no SCD pin and no exception.
+# budget (-3.6 ns on the final database of run 012). These paths keep a
+# bound, the 40 ns period at which shift mode uses them, since a crossing
+# from cam_clk without one fails sign-off's constrained check; shift mode
+# times them in full. The chains are stitched after placement, so before
+# that there is no SCD pin and no exception.
 set scan_data_pins [get_pins -quiet */SCD]
 if {[llength $scan_data_pins]} {
-  set_false_path -from [get_ports {cam_d0[*]}] -to $scan_data_pins
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports {cam_d0[*]}] -to $scan_data_pins
 }
 
 # Record port against the forwarded clock at its pin

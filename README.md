@@ -111,9 +111,12 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit 0109023, when the flow step stopped at placement and the floorplan check
-read the placed database, all four steps passed in 23 minutes (447 s, 804 s, 97 s
-and 19 s); the present form has not yet run to its end.
+commit 5334c15 with an empty HOME, the sources step passed in 485 s and the flow
+step in 1,959 s; the early step then failed sign-off's constrained check, because
+that commit's functional SDC set a false path on the scan inputs' SCD paths, which
+removed the bound of a crossing from cam_clk. With the SDC of the next commit
+(a 40 ns bound instead), the early step (97 s) and the floorplan check passed on
+the same databases. The whole command has not yet run on one commit.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
