@@ -30,6 +30,7 @@ proc read_stage {stage {tree_built 0}} {
   read_libraries
   read_db $::env(BUILD)/$stage.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+  calibrate_layer_rc
   read_constraints $::env(FLOW_SDC)
   if {$tree_built} {
     set_propagated_clock [all_clocks]
@@ -37,6 +38,21 @@ proc read_stage {stage {tree_built 0}} {
   ignore_record_outputs
   free_scan_enable
   set_thread_count $::env(THREADS)
+}
+
+# Layer capacitance
+# The platform's Metal5 capacitance (0.086 fF/um) is half of what extraction
+# gives on this chip's routed wires: a least-squares fit of run 015's
+# extracted wire capacitance to its routed length by layer gave 0.182 fF/um
+# on Metal5, and values at or below the platform's on Metal2 to Metal4
+# (scripts/fit_layer_rc.py). The long label-fetch nets run
+# mostly on Metal5, and repair at global routing left them at 0.2 pF behind
+# single-strength gates, 0.33 pF once extracted. Only layers whose fitted
+# value lies above the platform's are raised (LAYER_CAPACITANCE, pF/um).
+proc calibrate_layer_rc {} {
+  foreach {layer capacitance} $::env(LAYER_CAPACITANCE) {
+    set_layer_rc -layer $layer -capacitance $capacitance
+  }
 }
 
 # Record outputs in the flow
@@ -47,6 +63,27 @@ proc read_stage {stage {tree_built 0}} {
 # the stage reports time them with one corner loaded, as sign-off does.
 proc ignore_record_outputs {} {
   set_false_path -to [get_ports {rec_data[*] rec_valid}]
+  budget_record_outputs
+}
+
+# Record output budget in the flow
+# With the false path above, the flow left the core side of these outputs to
+# chance: on run 015 an inv_1 drove 0.2 pF between the data register and the
+# pad driver, and sign-off read -0.47 ns on rec_data[5], whose register to
+# driver input took 2.55 ns. The flow therefore bounds that part, from any
+# register to each data and valid pad driver's input, at RECORD_CORE_NS with
+# the clock latency left out (the latencies are sign-off's to judge, one
+# corner at a time). This is a flow-only bound, tighter than the output's
+# own timing needs, and not part of the sign-off constraints. The drivers
+# exist from the placement stage on.
+proc budget_record_outputs {} {
+  set pins [get_pins -quiet {u_pad_drive_rec_data_*/A u_pad_drive_rec_valid_*/A}]
+  if {[llength $pins] && [llength $pins] != 17} {
+    error "[llength $pins] record pad drivers, where 16 data and one valid were placed"
+  }
+  if {[llength $pins]} {
+    set_max_delay $::env(RECORD_CORE_NS) -ignore_clock_latency -to $pins
+  }
 }
 
 # Scan enable in the flow
@@ -85,4 +122,13 @@ proc remove_rebuffer_chains {} {
   if {[llength $chained]} {
     remove_buffers {*}$chained
   }
+}
+
+# Electrical repair
+# Repair aims under the Liberty limits by SLEW_MARGIN and CAP_MARGIN percent:
+# at the limits themselves (2.5 ns and 300 fF at the slow corner), sign-off
+# found 164 slew and 46 capacitance misses on run 015, where routed wires came
+# out longer than their estimates.
+proc repair_electrical {} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }

@@ -89,7 +89,7 @@ report_clock_skew
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_design
+repair_electrical
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
 remove_rebuffer_chains
 detailed_placement

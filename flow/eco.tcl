@@ -30,7 +30,7 @@ set before [instance_masters]
 global_route -start_incremental
 # Slew, capacitance and fanout from the routed wires: sign-off found 497
 # slew and 77 capacitance misses on run 012, whose ECO left this out.
-repair_design
+repair_electrical
 
 # Clock fanout
 # The tree builder left the first buffer of the SPI tree driving 16 buffers
@@ -110,8 +110,12 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   if {$hold_slack < 0 || $skewed > 0} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
   }
+  # Buffers stay in: a net that loses its buffer has no parasitics in this
+  # session and reads as an ideal wire. On run 015 this stage's repair read
+  # -0.75 ns and its routed result -2.08 ns, where removed buffers had left
+  # single-strength gates driving 0.1 to 0.2 pF.
   if {$setup_slack < 0} {
-    repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
   }
 }
 

@@ -56,6 +56,78 @@ proc reroute_changed {before} {
     -droute_end_iter $::env(ROUTE_DR_ITERATIONS) \
     -verbose 1
   set_thread_count $::env(THREADS)
+  mend_broken_wires
+}
+
+# Broken wires
+# Detailed routing in an ECO can leave a net with a wire segment reduced to a
+# single point: on run 015 the shift-mode ECO's routing cut the trunk nets
+# net32882, net32884 and net35789 so, with no violation reported, although
+# that stage had not taken their wires off; sign-off found the three nets
+# open, each at such a point (a Min_Area marker). After each detailed route
+# the block is written as DEF, and each net with a point segment loses its
+# wires and is routed again, up to WIRE_MEND_ROUNDS times. Nets that stay
+# broken are named in the log and the stage goes on, since sign-off's
+# routing and LVS checks judge them.
+proc broken_nets {} {
+  set def $::env(BUILD)/$::env(ECO_NAME)_wire_check.def
+  write_def $def
+  set file [open $def]
+  set section ""
+  set net ""
+  set broken {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set section nets
+      continue
+    }
+    if {$section ne "nets"} continue
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    }
+    if {[regexp {(ROUTED|NEW) Metal\d \( \d+ \d+( \d+)? \)( ;)?\s*$} $line]} {
+      if {$net ni $broken} {
+        lappend broken $net
+      }
+    }
+  }
+  close $file
+  file delete $def
+  return $broken
+}
+
+proc mend_broken_wires {} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $::env(WIRE_MEND_ROUNDS)} {incr round} {
+    set broken [broken_nets]
+    puts "broken wires, round $round: [llength $broken] broken: $broken"
+    if {![llength $broken]} {
+      return
+    }
+    global_route -start_incremental
+    foreach name $broken {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "wire check names $name, which the database does not have"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route \
+      -output_drc $::env(BUILD)/$::env(ECO_NAME)_drc.rpt \
+      -droute_end_iter $::env(ROUTE_DR_ITERATIONS) \
+      -verbose 1
+    set_thread_count $::env(THREADS)
+  }
+  set broken [broken_nets]
+  puts "broken wires: [llength $broken] still broken after $::env(WIRE_MEND_ROUNDS) rounds: $broken"
 }
 
 # Antenna diodes from the routed wires

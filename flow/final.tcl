@@ -94,6 +94,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $::env(BUILD)/final_drc.rpt -droute_end_iter $::env(ROUTE_DR_ITERATIONS) -verbose 1
   set_thread_count $::env(THREADS)
+  mend_broken_wires
   antenna_rounds
   filler_placement $::env(FILL_CELLS)
   global_connect

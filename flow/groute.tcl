@@ -95,7 +95,7 @@ if {$::env(ROUTE_REPAIR)} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   global_route -start_incremental
-  repair_design
+  repair_electrical
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
   remove_rebuffer_chains
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations

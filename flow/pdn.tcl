@@ -15,7 +15,12 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
   -widths $::env(RING_WIDTH) -spacings $::env(RING_SPACING) -core_offsets $ring_offset \
   -connect_to_pads
-add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins -extend_to_core_ring
+# The rails end at the core's edge and take the supply from the TopMetal1
+# straps only. Joined to the ring as well, each rail ran beside the mesh from
+# the ring to the first strap and carried the difference in drop between
+# them: on run 015 the rails next to the west supply pads carried 0.27 mA
+# there, over 60% of the Metal1 limit.
+add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TOP1_WIDTH) -pitch $::env(TOP1_PITCH) \
   -offset [expr {$::env(TOP1_PITCH) / 4}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TOP2_WIDTH) -pitch $::env(TOP2_PITCH) \

@@ -203,10 +203,11 @@ foreach port $record_ports {
     -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
     -buffer_name $name
 }
+budget_record_outputs
 
 # Repair and legalisation
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
 repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
 detailed_placement

@@ -71,6 +71,17 @@ export TOP2_PITCH = 75.6
 export RING_WIDTH = 8.0
 export RING_SPACING = 4.0
 
+# Estimated parasitics
+# Layer capacitance in pF/um where the fit to run 015's extraction lies above
+# the platform's value (flow/common.tcl, scripts/fit_layer_rc.py).
+export LAYER_CAPACITANCE = Metal5 1.82e-04
+# Electrical repair aims this many percent under the Liberty limits.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
+# Flow-only bound on the core side of the record outputs, register to pad
+# driver input, in ns (flow/common.tcl)
+export RECORD_CORE_NS = 1.5
+
 # Placement
 export PLACE_DENSITY = 0.60
 export REPAIR_ROUNDS = 2
@@ -106,6 +117,10 @@ export CTS_MIN_LAYER = Metal3
 # four pads on run 012, where two trunks were also left open at their pins.
 export CTS_TRUNK_LAYERS = Metal3 Metal4 Metal5
 export HOLD_MARGIN = 0.05
+# Shift-mode hold margin of the shift-mode ECO. At 0.05 ns its repair ended
+# at +0.004 ns with its new buffers' nets unextracted, and sign-off read
+# -0.057 ns on the same camera-FIFO scan link (run 015).
+export SHIFT_HOLD_MARGIN = 0.15
 
 # Routing
 # Fill is plain: the kit's decap cells break Metal1 spacing to the rails.
@@ -127,6 +142,9 @@ export ROUTE_DR_ITERATIONS = 30
 # ECO
 # Rounds of diodes on the routed wires, each followed by detailed routing
 export ECO_ANTENNA_ROUNDS = 3
+# Rounds of rerouting for nets that an ECO's detailed routing left with a
+# wire segment reduced to a point (eco_procs.tcl)
+export WIRE_MEND_ROUNDS = 3
 # Setup repair in the final stage. Off: on run 015 its sizing took the label
 # fetch from -2.08 to -0.87 ns, but detailed routing then stopped with
 # DRT-0206 on two trunk nets that the ECO had left open.

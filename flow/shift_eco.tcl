@@ -49,7 +49,7 @@ if {[sta::worst_slack_cmd min] < 0} {
   remove_fillers
   set before [instance_masters]
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+  repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -allow_setup_violations
   reroute_changed $before
   antenna_rounds
   filler_placement $::env(FILL_CELLS)
