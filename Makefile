@@ -31,7 +31,7 @@ KIT = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) 'SLOW_LIBS=$(SLOW_LIBS)'
 # Stages read the functional SDC, and the two shift-mode stages the shift SDC.
 COMMON = flow/common.tcl $(FLOW_SDC) $(KIT) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
 	'LAYER_CAPACITANCE=$(LAYER_CAPACITANCE)' SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) \
-	RECORD_CORE_NS=$(RECORD_CORE_NS)
+	RECORD_MAX_DELAY_NS=$(RECORD_MAX_DELAY_NS)
 
 $(BUILD)/synth.stamp: FORCE | $(BUILD)
 	@$(STAMP) $@ $(RTL_FILES) design.json flow/synth.tcl $(KIT) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \

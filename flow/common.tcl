@@ -58,32 +58,22 @@ proc calibrate_layer_rc {} {
 # Record outputs in the flow
 # With both corners in one session, the forwarded clock rec_clk takes its
 # latency from the fast corner while its data takes the slow one, and before
-# the tree its pad delay is missing, so repair would chase a miss of about
-# 4 ns that is not there. The flow's sessions leave these outputs out, and
-# the stage reports time them with one corner loaded, as sign-off does.
+# the tree its pad delay is missing, so repair would chase a setup miss of
+# about 4 ns that is not there, and hold misses of the same kind. The flow's
+# sessions leave these outputs' hold out, and bound their setup from the
+# register's clock pin with the clock latencies left out; the stage reports
+# and sign-off time them against rec_clk with one corner loaded. A false
+# path for setup as well (up to run 015) left the core side to chance: an
+# inv_1 drove 0.2 pF between a data register and its pad driver, and
+# sign-off read -0.47 ns on rec_data[5]. OpenSTA subtracts the output delay
+# from the bound, so RECORD_MAX_DELAY_NS is the 7.0 ns of output delay,
+# 4.8 ns for the buf_8 pad driver and the pad into 10 pF at the slow corner
+# (run 015), and 1.5 ns from the register to the driver, where run 015 took
+# 2.1 to 2.5 ns. This bound is the flow's only, and not part of the
+# sign-off constraints.
 proc ignore_record_outputs {} {
-  set_false_path -to [get_ports {rec_data[*] rec_valid}]
-  budget_record_outputs
-}
-
-# Record output budget in the flow
-# With the false path above, the flow left the core side of these outputs to
-# chance: on run 015 an inv_1 drove 0.2 pF between the data register and the
-# pad driver, and sign-off read -0.47 ns on rec_data[5], whose register to
-# driver input took 2.55 ns. The flow therefore bounds that part, from any
-# register to each data and valid pad driver's input, at RECORD_CORE_NS with
-# the clock latency left out (the latencies are sign-off's to judge, one
-# corner at a time). This is a flow-only bound, tighter than the output's
-# own timing needs, and not part of the sign-off constraints. The drivers
-# exist from the placement stage on.
-proc budget_record_outputs {} {
-  set pins [get_pins -quiet {u_pad_drive_rec_data_*/A u_pad_drive_rec_valid_*/A}]
-  if {[llength $pins] && [llength $pins] != 17} {
-    error "[llength $pins] record pad drivers, where 16 data and one valid were placed"
-  }
-  if {[llength $pins]} {
-    set_max_delay $::env(RECORD_CORE_NS) -ignore_clock_latency -to $pins
-  }
+  set_false_path -hold -to [get_ports {rec_data[*] rec_valid}]
+  set_max_delay $::env(RECORD_MAX_DELAY_NS) -ignore_clock_latency -to [get_ports {rec_data[*] rec_valid}]
 }
 
 # Scan enable in the flow
@@ -129,6 +119,17 @@ proc remove_rebuffer_chains {} {
 # at the limits themselves (2.5 ns and 300 fF at the slow corner), sign-off
 # found 164 slew and 46 capacitance misses on run 015, where routed wires came
 # out longer than their estimates.
+# The scan-out buffers are dont_touch, so that no repair removes them, and a
+# net with one among its loads stopped repair_design with RSZ-3006 (run 016's
+# first placement, on the margins). repair_design removes no buffer, so they
+# are free while it runs.
 proc repair_electrical {} {
+  set scan_outputs [get_cells -quiet u_scan_out_*.u_buf]
+  if {[llength $scan_outputs]} {
+    unset_dont_touch $scan_outputs
+  }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  if {[llength $scan_outputs]} {
+    set_dont_touch $scan_outputs
+  }
 }

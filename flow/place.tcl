@@ -203,7 +203,6 @@ foreach port $record_ports {
     -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
     -buffer_name $name
 }
-budget_record_outputs
 
 # Repair and legalisation
 estimate_parasitics -placement

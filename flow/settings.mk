@@ -78,9 +78,10 @@ export LAYER_CAPACITANCE = Metal5 1.82e-04
 # Electrical repair aims this many percent under the Liberty limits.
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
-# Flow-only bound on the core side of the record outputs, register to pad
-# driver input, in ns (flow/common.tcl)
-export RECORD_CORE_NS = 1.5
+# Flow-only setup bound on the record outputs, from the register's clock pin
+# to the port with the output delay counted in, in ns: 7.0 of output delay,
+# 4.8 through the pad driver and pad, 1.5 in the core (flow/common.tcl)
+export RECORD_MAX_DELAY_NS = 13.3
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -50,6 +50,17 @@ BOND_PAD_PREFIX = "bondpad"
 FINE_SIDE, FINE_PITCH = 1.0, 1.6
 FINE_SPACE, FILL_SPACE = 0.45, 0.6
 FINE_OFFSETS = ((0.0, 0.0), (0.8, 0.8), (0.8, 0.0), (0.0, 0.8))
+# Strips ahead of the squares: 1 um wide and 4.6 um long along each layer's
+# routing direction (MFil.a2 allows 5 um), 0.6 um apart end to end, on grids
+# at the same four offsets across and half a length along. Between two
+# wires of one direction a strip fills 88% of the gap's length where the
+# squares fill 62%: with squares alone, run 015's core kept 4 windows on
+# Metal2 and 2 on Metal3 under MFil.h (drawn 13.5% and fill 9.3% in the
+# worst).
+STRIP_LENGTH = 4.6
+STRIP_PITCH = STRIP_LENGTH + FILL_SPACE
+STRIP_OFFSETS = ((0.0, 0.0), (0.8, STRIP_PITCH / 2), (0.8, 0.0), (0.0, STRIP_PITCH / 2))
+VERTICAL = {"Metal2", "Metal4"}
 
 # Inset from the die edge, inside the seal ring, and space to the ring's
 # shapes (Seal.b asks 4.9 um of Activ). The northeast keep-out is filled
@@ -210,6 +221,16 @@ def add_fill(layout, top, blocks, seal, threads, log):
                 drawn.append(shapes)
         coarse = fit_grid(layout, die, (side, side), (pitch, pitch),
                           area, blocked, drawn, [space] * len(drawn), threads)
+        if name.startswith("Metal") and name != "Metal1":
+            if name in VERTICAL:
+                frame, grid_pitch = (FINE_SIDE, STRIP_LENGTH), (FINE_PITCH, STRIP_PITCH)
+                offsets = STRIP_OFFSETS
+            else:
+                frame, grid_pitch = (STRIP_LENGTH, FINE_SIDE), (STRIP_PITCH, FINE_PITCH)
+                offsets = tuple((y, x) for x, y in STRIP_OFFSETS)
+            coarse += fit_grid(layout, die, frame, grid_pitch,
+                               area, blocked, drawn + [coarse], [FINE_SPACE] * len(drawn) + [FILL_SPACE],
+                               threads, offsets, FILL_SPACE)
         if name.startswith("Metal"):
             coarse += fit_grid(layout, die, (FINE_SIDE, FINE_SIDE), (FINE_PITCH, FINE_PITCH),
                                area, blocked, drawn + [coarse], [FINE_SPACE] * len(drawn) + [FILL_SPACE],
