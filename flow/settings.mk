@@ -146,10 +146,10 @@ export ECO_ANTENNA_ROUNDS = 3
 # Rounds of rerouting for nets that an ECO's detailed routing left with a
 # wire segment reduced to a point (eco_procs.tcl)
 export WIRE_MEND_ROUNDS = 3
-# Setup repair in the final stage. Off: on run 015 its sizing took the label
-# fetch from -2.08 to -0.87 ns, but detailed routing then stopped with
-# DRT-0206 on two trunk nets that the ECO had left open.
-export FINAL_SETUP_REPAIR = 0
+# Setup repair in the final stage, by sizing only. Off on run 015, where its
+# routing stopped with DRT-0206 on trunk nets that the shift-mode ECO had left
+# open; those are now rerouted after each ECO's detailed routing.
+export FINAL_SETUP_REPAIR = 1
 # Registers that take useful skew, and the cells in front of each clock pin
 # Without the skew the label fetch stayed at -2.3 ns after the ECO's setup
 # repair (run 014); with it, run 013's final report read +2.24 ns.

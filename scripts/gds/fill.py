@@ -57,9 +57,16 @@ FINE_OFFSETS = ((0.0, 0.0), (0.8, 0.8), (0.8, 0.0), (0.0, 0.8))
 # squares fill 62%: with squares alone, run 015's core kept 4 windows on
 # Metal2 and 2 on Metal3 under MFil.h (drawn 13.5% and fill 9.3% in the
 # worst).
+# On Metal2 and Metal3, which stayed under 25% in the middle of the core, the
+# strips' grid is laid eight times, 0.2 um apart across the strips: a gap of
+# five routing tracks (2.2 um between the wires) leaves a strip 0.3 um of
+# play, which steps of 0.8 um hit only one time in three. With four grids
+# run 015's core kept one Metal2 window at 24.6%.
 STRIP_LENGTH = 4.6
 STRIP_PITCH = STRIP_LENGTH + FILL_SPACE
 STRIP_OFFSETS = ((0.0, 0.0), (0.8, STRIP_PITCH / 2), (0.8, 0.0), (0.0, STRIP_PITCH / 2))
+DENSE_STRIP_OFFSETS = tuple((0.2 * step, STRIP_PITCH / 2 * (step % 2)) for step in range(8))
+DENSE_STRIP_LAYERS = {"Metal2", "Metal3"}
 VERTICAL = {"Metal2", "Metal4"}
 
 # Inset from the die edge, inside the seal ring, and space to the ring's
@@ -222,12 +229,12 @@ def add_fill(layout, top, blocks, seal, threads, log):
         coarse = fit_grid(layout, die, (side, side), (pitch, pitch),
                           area, blocked, drawn, [space] * len(drawn), threads)
         if name.startswith("Metal") and name != "Metal1":
+            offsets = DENSE_STRIP_OFFSETS if name in DENSE_STRIP_LAYERS else STRIP_OFFSETS
             if name in VERTICAL:
                 frame, grid_pitch = (FINE_SIDE, STRIP_LENGTH), (FINE_PITCH, STRIP_PITCH)
-                offsets = STRIP_OFFSETS
             else:
                 frame, grid_pitch = (STRIP_LENGTH, FINE_SIDE), (STRIP_PITCH, FINE_PITCH)
-                offsets = tuple((y, x) for x, y in STRIP_OFFSETS)
+                offsets = tuple((y, x) for x, y in offsets)
             coarse += fit_grid(layout, die, frame, grid_pitch,
                                area, blocked, drawn + [coarse], [FINE_SPACE] * len(drawn) + [FILL_SPACE],
                                threads, offsets, FILL_SPACE)
