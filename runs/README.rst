@@ -168,6 +168,16 @@ Overflow is the global router's total after its last round.
      - 1.633 (sign-off)
      - see record
      - `014_third_pass.rst`_
+   * - 016
+     - GDS and make signoff; Metal5 capacitance from extraction, repair margins, wire mending, strip fill
+     - 0.000 at placement; -0.05 after the tree; -0.041 extracted after the ECO (flow); -0.379 at sign-off (label-list write)
+     - -29.6 at sign-off
+     - +0.05 in the ECO; sign-off: func and bist met, shift -0.058
+     - 0
+     - none after 6 iterations; sign-off's main and density decks clean
+     - 1.666 (final, sign-off)
+     - 96,975 (final, own utilization check)
+     - `016_fourth_pass.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst
 .. _003_mutants.rst: 003_mutants.rst
@@ -179,3 +189,4 @@ Overflow is the global router's total after its last round.
 .. _010_floorplan.rst: 010_floorplan.rst
 .. _013_second_pass.rst: 013_second_pass.rst
 .. _014_third_pass.rst: 014_third_pass.rst
+.. _016_fourth_pass.rst: 016_fourth_pass.rst

@@ -10,9 +10,9 @@ status are reached over an SPI slave. The core runs at 115 MHz and holds twelve
 SRAM macros: eight 512x64 line-store memories and four 256x32 two-port memories for
 the defect table.
 
-![routed chip, run 015](runs/routed015.png)
+![routed chip, run 016](runs/routed016.png)
 
-The picture is the routed chip of run 015 without the power grid (`flow/picture.tcl`
+The picture is the routed chip of run 016 without the power grid (`flow/picture.tcl`
 on its final database, reduced to 800 pixels and 64 colours with ImageMagick's
 `convert`): the pad ring, the four table macros along the north edge, the west
 line-store column on the core's west edge and the east column beside the record
@@ -28,23 +28,24 @@ since, commit 4b068a3, drops a constant register that signoff's rtl check report
 The design is not signed off. The flow runs from synthesis to a GDS with seal ring
 and fill: clock trees, shift-mode hold repair, global routing with repair and
 antenna diodes, detailed routing, a functional ECO on the routed database (`make
-eco`), a shift-mode hold ECO (`make shift_eco`), a final stage that times the
-functional mode again and writes the final database (`make final`), and streaming
-(`make gds`). Run 015 (runs/014_third_pass.rst) is the latest pass: `make signoff
-RECORD=1` on a checkout of commit 7239cf0, whose flow is that of commit 30af729
-(the own checks ran after the next commit's change to the sign-off configuration,
-which they do not read). Sign-off ended SIGNOFF FAIL with 18 checks passed. Grid, ir and record failed
-only because nothing failed under their pending rows, which are now removed, and
-crossings on the cam_d0 path listed since. The own electromigration and IR check
-and the clock-trunk check produced their first figures on this run. Its misses, each with its figure and cause, stand in signoff/pending. The largest
-are setup on the label fetch (-3.12 ns at the slow corner), three clock nets that
-the ECO's rerouting under the trunk rule left open, and Metal2 and Metal3 fill
-coverage in six windows in the middle of the core.
+eco`), a shift-mode hold ECO (`make shift_eco`), a final stage that repairs slew,
+capacitance, hold and setup once more and writes the final database (`make final`),
+and streaming (`make gds`). After each ECO routing the flow reroutes any net whose
+wire the router left cut (`flow/eco_procs.tcl`). Run 016 (runs/016_fourth_pass.rst)
+is the latest pass: `make signoff RECORD=1` on commit 0516e91, whose flow it ran.
+Sign-off ended SIGNOFF FAIL with 21 checks passed. Parasitics, electrical, DRC and
+LVS failed only because their pending rows, now removed, were still listed. What
+stays open, each in signoff/pending with its figure and cause: setup -0.379 ns at
+the slow corner on the label-list write (the flow's nominal extraction read -0.041
+ns; sign-off takes the capacitance times 1.12 there), shift-mode hold down to
+-0.058 ns on up to five scan links, clock-pin slew of 388 ps on 9 registers, and the
+'tool:' row for the bond-pad ports on TopMetal2. The own checks all passed,
+electromigration included.
 
 ## Targets and results
 
-All figures come from run 015 and its sign-off run (`make signoff RECORD=1`, commit
-7239cf0), unless the row says otherwise. The run records are in runs/, and the
+All figures come from run 016 and its sign-off run (`make signoff RECORD=1`, commit
+0516e91), unless the row says otherwise. The run records are in runs/, and the
 sign-off figures in runs/signoff.csv.
 
 | target | requirement | measured | status |
@@ -55,33 +56,32 @@ sign-off figures in runs/signoff.csv.
 | mutants | 26 of 30, 14 of 20 control | pass | met |
 | cells | about 31,000 planned, ceiling 62,000 | about 59,600 logic cells (synthesis at RTL freeze, same netlist) | ceiling met, plan exceeded |
 | macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met |
-| utilization | 53% of the core less the keep-out | 52.4% after the tree and hold repair, on the freeze outline (core 2,509.92 um) | met |
-| setup at 115 MHz, slow corner | slack at least 0 | -3.12 ns, fetch_select_q to fetch_label_q, 907 endpoints; rec_data outputs -0.47 ns | open |
-| hold, every mode and corner | slack at least 0 | -0.057 ns in shift mode on one camera-FIFO scan link; met in func and bist | open |
+| utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair, 53.77% on the final database, on the freeze outline (core 2,509.92 um) | met |
+| setup at 115 MHz, slow corner | slack at least 0 | -0.379 ns, contact_label_q[0] to label_list.entry_q[296]/D, 231 endpoints (-29.6 ns in all), func and bist; record outputs met | open |
+| hold, every mode and corner | slack at least 0 | shift mode: -0.042 ns (slow), -0.019 ns (typical), -0.058 ns (fast, 5 endpoints); met in func and bist | open |
 | global routing | no overflow | none | met |
-| detailed routing | no violation | none in the router; sign-off finds three clock nets open and 9 Min_Area markers on them | open |
+| detailed routing | no violation | none; no open net (sign-off's routing check) | met |
 | antennas | no violation | pass | met |
-| DRC with seal ring and fill | clean | main deck clean; Metal2 over the die met (M2.j; 38.2% on run 014's routed database with the same fill); 4 Metal2 and 2 Metal3 windows under 25% coverage (MFil.h) | open |
-| LVS | clean | every net matches but the three open clock nets | open |
-| equivalence, structure, crossings, rtl, gate-level simulation | pass | pass; crossings failed in the full run on cam_d0 and passed once the path was listed (see below) | met |
-| IR drop at 1.25 times peak | 2% per rail | sign-off's static drop at its own power: VDD 0.97%, VSS 0.89%; own check at 1.25 times: VDD 14.6 mV, VSS 13.4 mV of 24 mV | met |
-| electromigration at 1.25 times peak | 60% of the LEF's DC limit | one Metal1 rail near the core's west edge at 1.039 of the limit (0.274 of 0.264 mA); worst via 0.271, worst pad connection 0.511 (`make check-em`) | open |
-| clock-trunk current | 60% of the LEF's DC limit | worst 0.096 of the limit, core_clk's trunk on Metal2 (`make check-trunk`) | met |
+| DRC with seal ring and fill | clean | main and density decks clean (Metal2 fill coverage met in every 800 um window) | met |
+| LVS | clean | clean | met |
+| equivalence, structure, crossings, rtl, gate-level simulation | pass | pass | met |
+| slew, capacitance, fanout | Liberty limits | pass in every mode and corner | met |
+| clock-pin slew | at most 150 ps | 388 ps at typical on 9 of 12,547 pins | open |
+| IR drop at 1.25 times peak | 2% per rail | sign-off's static drop at its own power: VDD 1.06%, VSS 0.96%; own check at 1.25 times: VDD 15.8 mV, VSS 14.4 mV of 24 mV | met |
+| electromigration at 1.25 times peak | 60% of the LEF's DC limit | worst strap 0.555 (a Metal1 rail), worst via 0.290, worst pad connection 0.504 (`make check-em`) | met |
+| clock-trunk current | 60% of the LEF's DC limit | worst 0.127 of the limit, core_clk's trunk on Metal2 (`make check-trunk`) | met |
 | BIST on the final netlist | pass on all twelve macros | pass, 12 of 12 macros (`make check-bist`) | met |
 | scan shift through eight chains | pass on the final netlist | pass, 8 chains of 1,568 to 1,569 flip-flops (`make check-scan`) | met |
 | four-state simulation | no unknown control output after reset | pass (`make check-four-state`) | met |
-| signal layers | Metal1 to Metal5 | pass, 88,471 nets (`make check-layers`) | met |
+| signal layers | Metal1 to Metal5 | pass, 91,794 nets (`make check-layers`); sign-off's top_layer item counts the bond-pad ports on TopMetal2 ('tool:' row) | met by the own check |
 
 Timing sign-off is flat, because the chip is one level with no hardened blocks.
 Sign-off leaves out the kit's extra DRC rules (`extra_rules = false`), as a release
 of this size does, because with them the check took two and a half hours on this
 die. The main deck and the density rules run.
 
-Sign-off's crossings check failed on run 015 because the 40 ns bound on the scan
-inputs' SCD paths makes it count cam_d0 as an asynchronous input at the pixel
-registers. The configuration now lists that path with the reason (scheme `other`,
-which sign-off takes on the reason alone). With that entry, `signoff run signoff/gic.toml --only crossings` passed on run 015's
-final netlist (12 of 12 items).
+Sign-off's crossings check, which failed on run 015 on cam_d0, passed on run 016 with
+that path listed with its reason.
 
 ## Layout of the repository
 
@@ -116,9 +116,9 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit 92d9c5a with an empty HOME it passed in 1,575 s: sources 399 s, flow 1,109 s,
-early 55 s, floorplan check 12 s. The commits after it change only documents and
-signoff/pending.
+commit 0516e91 with an empty HOME it passed in 1,254 s: sources 422 s, flow 767 s,
+early 54 s, floorplan check 10 s. The commits after it change only documents, the
+run record and signoff/pending.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
