@@ -79,6 +79,7 @@ $(BUILD)/eco.stamp: FORCE | $(BUILD)
 $(BUILD)/shift_eco.stamp: FORCE | $(BUILD)
 	@$(STAMP) $@ flow/shift_eco.tcl flow/eco_procs.tcl flow/sdc/shift.sdc $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' \
 		SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) WIRE_MEND_ROUNDS=$(WIRE_MEND_ROUNDS) \
+		SHIFT_DELAY_CELL=$(SHIFT_DELAY_CELL) SHIFT_DELAY_ROUNDS=$(SHIFT_DELAY_ROUNDS) \
 		'PLACE_DONT_USE=$(PLACE_DONT_USE)' ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_DR_ITERATIONS=$(ROUTE_DR_ITERATIONS) \
 		ANTENNA_DIODE=$(ANTENNA_DIODE) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) MIN_LAYER=$(MIN_LAYER) \
 		MAX_LAYER=$(MAX_LAYER) CTS_MIN_LAYER=$(CTS_MIN_LAYER) ROUTE_ADJUST_METAL2=$(ROUTE_ADJUST_METAL2) \
@@ -148,6 +149,7 @@ $(BUILD)/route.odb: $(BUILD)/groute.odb $(BUILD)/route.stamp
 # writes the final database, its DEF and its netlist.
 FINAL_REPORTS = $(foreach mode,func shift bist,$(foreach corner,slow fast,$(BUILD)/final_$(mode)_$(corner).rpt))
 final: $(BUILD)/final.odb $(FINAL_REPORTS)
+# Extraction writes STAGE.spef (slow view) and STAGE_fast.spef (fast view).
 $(BUILD)/route.spef: $(BUILD)/route.odb flow/extract.tcl
 	STAGE=route $(OPENROAD) -log $(BUILD)/extract_route.log flow/extract.tcl
 

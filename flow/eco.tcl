@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 read_spef -corner slow $::env(BUILD)/route.spef
-read_spef -corner fast $::env(BUILD)/route.spef
+read_spef -corner fast $::env(BUILD)/route_fast.spef
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

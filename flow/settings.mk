@@ -122,6 +122,10 @@ export HOLD_MARGIN = 0.05
 # at +0.004 ns with its new buffers' nets unextracted, and sign-off read
 # -0.057 ns on the same camera-FIFO scan link (run 015).
 export SHIFT_HOLD_MARGIN = 0.15
+# Delay cell put in front of each SCD pin that the shift-mode repair leaves
+# under the margin, and the most cells one pin gets (flow/shift_eco.tcl)
+export SHIFT_DELAY_CELL = sg13g2_dlygate4sd1_1
+export SHIFT_DELAY_ROUNDS = 3
 
 # Routing
 # Fill is plain: the kit's decap cells break Metal1 spacing to the rails.

@@ -26,7 +26,7 @@ set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 read_spef -corner slow $::env(BUILD)/eco.spef
-read_spef -corner fast $::env(BUILD)/eco.spef
+read_spef -corner fast $::env(BUILD)/eco_fast.spef
 
 # Nets driven by the pads stay as they are: the scan inputs' pad nets also
 # feed the camera registers, whose functional setup a hold buffer there
@@ -44,12 +44,49 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_nets $pad_nets]
 puts "pad nets kept: [llength $pad_nets]"
 
+# Scan links under the margin after repair
+# Links that launch on one clock tree and capture on another in shift mode
+# need more delay than repair builds from buf_2 cells: on run 016 the SPI
+# register rd_addr_q[4] reached irq_enable_q[3]'s SCD through seven such
+# buffers of 40 ps, 0.6 ns before its capture clock at the fast corner, and
+# the repair stopped there (RSZ-0064). Each SCD pin still under the margin
+# gets a delay cell in front of it, in up to SHIFT_DELAY_ROUNDS rounds. SCD
+# paths are flip-flop to flip-flop, with several ns of setup slack in every
+# mode.
+proc delay_scan_links {} {
+  set count 0
+  for {set round 1} {$round <= $::env(SHIFT_DELAY_ROUNDS)} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::env(SHIFT_HOLD_MARGIN)] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] eq "SCD"} {
+        lappend pins $pin
+      }
+    }
+    puts "scan links under the margin, round $round: [llength $pins]"
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      if {[catch {insert_buffer -buffer_cell $::env(SHIFT_DELAY_CELL) -load_pins $pin \
+                    -buffer_name scan_delay_$count} message]} {
+        puts "scan link [get_full_name $pin] not delayed: $message"
+        continue
+      }
+      incr count
+    }
+  }
+  puts "scan links delayed: $count delay cells"
+}
+
 report_worst_slack -min -digits 3
 if {[sta::worst_slack_cmd min] < 0} {
   remove_fillers
   set before [instance_masters]
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -allow_setup_violations
+  delay_scan_links
   reroute_changed $before
   antenna_rounds
   filler_placement $::env(FILL_CELLS)
