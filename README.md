@@ -42,6 +42,12 @@ ns; sign-off takes the capacitance times 1.12 there), shift-mode hold down to
 'tool:' row for the bond-pad ports on TopMetal2. The own checks all passed,
 electromigration included.
 
+Commit 360dbc3, after run 016, changes the flow from the ECO on: the ECO stages
+read slow and fast SPEF files whose capacitance is scaled by 1.12 and 0.88 as
+sign-off's is, and the shift-mode ECO puts delay cells in front of scan inputs
+that its repair leaves under the hold margin. No run through sign-off had used
+that flow when this was written.
+
 ## Targets and results
 
 All figures come from run 016 and its sign-off run (`make signoff RECORD=1`, commit
@@ -116,9 +122,9 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit 0516e91 with an empty HOME it passed in 1,254 s: sources 422 s, flow 767 s,
-early 54 s, floorplan check 10 s. The commits after it change only documents, the
-run record and signoff/pending.
+commit 360dbc3 with an empty HOME it passed in 1,363 s: sources 482 s, flow 816 s,
+early 53 s, floorplan check 12 s (on commit 0516e91, run 016's flow, in 1,254 s).
+The commits after 360dbc3 change only documents.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
