@@ -199,3 +199,22 @@ last repairs see the slow corner 12% light; scaling it as sign-off does
 repair still builds delay from ``buf_2`` cells; the kit's delay cells there
 were not tried. The clock tree still runs branches across the line-store
 macros, which gives the 9 clock pins over 150 ps.
+
+Run 017
+-------
+
+Commit 360dbc3 made the two changes named above: the ECO stages read slow and
+fast SPEF files scaled by 1.12 and 0.88, and the shift-mode ECO puts a
+``dlygate4sd1_1`` in front of each SCD pin left under its hold margin. Run 017
+ran them from run 016's routed database (8 threads). The ECO began at -2.041
+ns on the scaled slow view and its repair ended at +0.001 ns. The shift-mode
+ECO's repair stopped at RSZ-0064 again, and the delay cells went in front of
+50, 11 and 3 scan inputs in three rounds (64 cells); it ended at +0.128 ns. The
+broken-wire check rerouted 5 trunk nets after the shift-mode ECO's routing.
+
+``signoff run signoff/gic.toml`` on run 017's GDS had not finished when this
+record was written. Its timing check read setup -0.255 ns at the slow corner in
+func and bist (map_q[1023] to label_list.entry_q[1853]/D, 24 endpoints, -2.47
+ns in all) and hold met in every mode and corner; parasitics, electrical,
+crossings and grid passed, and clocks stayed open. The rest of that run and
+the own checks were not read.

@@ -45,8 +45,11 @@ electromigration included.
 Commit 360dbc3, after run 016, changes the flow from the ECO on: the ECO stages
 read slow and fast SPEF files whose capacitance is scaled by 1.12 and 0.88 as
 sign-off's is, and the shift-mode ECO puts delay cells in front of scan inputs
-that its repair leaves under the hold margin. No run through sign-off had used
-that flow when this was written.
+that its repair leaves under the hold margin. Run 017 used that flow from run 016's
+routed database. Its sign-off run had not finished when this was written; its
+timing check read setup -0.255 ns at the slow corner (24 endpoints, -2.47 ns in
+all, label-list write from map_q[1023]) and hold met in every mode and corner,
+shift mode included; parasitics and electrical passed and clocks stayed open.
 
 ## Targets and results
 
