@@ -12,8 +12,7 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-read_spef -corner slow $::env(BUILD)/route.spef
-read_spef -corner fast $::env(BUILD)/route_fast.spef
+read_routed_parasitics route
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -71,6 +70,63 @@ foreach net [$block getNets] {
   puts "clock fanout: [$net getName] split into $groups groups"
 }
 
+# Clock-pin slew
+# The tree builder hangs a few registers directly on upper-level nets of the
+# core tree whose buffer stands far off across the line-store macros. On run
+# 017, sign-off read 0.29 to 0.40 ns of slew at typical (0.15 ns allowed) on
+# four line-store registers on clknet_8_0 and clknet_8_2, whose level-8
+# buffers stand 600 um north of them beyond ls0_hi and ls2_lo, and on
+# label_list.entry_q[1692] on clknet_8_157; the flow's slow view read 0.33
+# to 0.46 ns on them. Each register clock pin whose slow-corner slew exceeds
+# CLOCK_PIN_SLEW_NS gets a buffer of CLOCK_PIN_BUFFER at the centre of its
+# group, the flagged pins of one net within CLOCK_PIN_GROUP_UM of each other.
+# The registers then hang one buffer deeper, as the tree's other registers
+# do behind its leaf buffers; the timing repair below sees the new arrival.
+set pin_groups {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$inst getMaster] isSequential]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= $::env(CLOCK_PIN_SLEW_NS)} continue
+  set net [get_nets -of_objects $pin]
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  puts "clock-pin slew: [get_full_name $pin] $slew ns on [get_full_name $net]"
+  dict lappend pin_groups $net [list $x $y $pin]
+}
+set reach [expr {$::env(CLOCK_PIN_GROUP_UM) * [$block getDbUnitsPerMicron]}]
+set clock_pin_buffers 0
+dict for {net pins} $pin_groups {
+  while {[llength $pins]} {
+    lassign [lindex $pins 0] x0 y0
+    set group {}
+    set rest {}
+    foreach entry $pins {
+      lassign $entry x y
+      if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set pins $rest
+    set xs 0.0
+    set ys 0.0
+    foreach entry $group {
+      set xs [expr {$xs + [lindex $entry 0]}]
+      set ys [expr {$ys + [lindex $entry 1]}]
+    }
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr {$xs / [llength $group] / $units}] [expr {$ys / [llength $group] / $units}]]
+    # insert_buffer appends a number to the name that it is given.
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CLOCK_PIN_BUFFER) -net $net \
+      -load_pins [lmap entry $group {lindex $entry 2}] -location $location -buffer_name clock_pin_buf]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts "clock-pin slew: [$buffer getName] at $location drives [llength $group] pins of [get_full_name $net]"
+    incr clock_pin_buffers
+  }
+}
+puts "clock-pin slew: $clock_pin_buffers buffers"
+
 if {$setup_slack < 0 || $hold_slack < 0} {
   # Useful skew
   # The label-list read ends in a 256-way OR tree spread over the segmenter,
@@ -115,7 +171,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # -0.75 ns and its routed result -2.08 ns, where removed buffers had left
   # single-strength gates driving 0.1 to 0.2 pF.
   if {$setup_slack < 0} {
-    repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) \
+      -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
   }
 }
 

@@ -1,6 +1,22 @@
 # Procedures shared by the ECO stages on the routed database.
 # ECO_NAME names the stage's reports.
 
+# Parasitics of the routed wires
+# The stage's nets take the extracted SPEF of the stage before, and every
+# net takes a placement estimate first, so that a net that repair adds or
+# changes in this session gets an estimate again. With the SPEF alone, a new
+# net reads as an ideal wire (EST-0027): on run 017's shift-mode ECO
+# database, the final stage's repair read 0.11 ns of slew on its new fanout
+# buffer fanout39291 (sg13g2_buf_2) and took its path as met, while sign-off
+# read 1.05 ns of slew there on 0.33 pF and -0.255 ns of setup. With the
+# estimates read first, the same repair read 0.73 ns on that buffer, and the
+# slack of every net that the SPEF names was unchanged (-0.142 ns either way).
+proc read_routed_parasitics {stage} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(BUILD)/$stage.spef
+  read_spef -corner fast $::env(BUILD)/${stage}_fast.spef
+}
+
 # Cells before an edit, by name and master
 proc instance_masters {} {
   set masters [dict create]

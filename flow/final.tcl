@@ -23,8 +23,7 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-read_spef -corner slow $::env(BUILD)/shift_eco.spef
-read_spef -corner fast $::env(BUILD)/shift_eco_fast.spef
+read_routed_parasitics shift_eco
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -57,7 +56,7 @@ if {$hold_slack < 0} {
 # stage goes on to route it.
 if {$setup_slack < 0} {
   if {[catch {repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering \
-                -repair_tns 100 -max_passes $::env(REPAIR_PASSES)} message]} {
+                -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(REPAIR_PASSES)} message]} {
     puts "setup repair stopped: $message"
   }
 }

@@ -16,6 +16,17 @@ if {$stage eq "place"} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  # Extraction alone leaves the timing on ideal wires: on run 016 this report
+  # read +0.322 ns of setup at the slow corner, and sign-off -0.379 ns. The
+  # extracted values are written, scaled as sign-off scales the kit's nominal
+  # rules (capacitance times 1.12 at the slow corner, 0.88 at the fast one),
+  # and read back.
+  set factor [dict get {slow 1.12 fast 0.88} $corner]
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  set spef $::env(BUILD)/report_[file rootname [file tail $::env(MODE_SDC)]]_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   report_clock_skew
 }
 

@@ -154,6 +154,17 @@ export WIRE_MEND_ROUNDS = 3
 # routing stopped with DRT-0206 on trunk nets that the shift-mode ECO had left
 # open; those are now rerouted after each ECO's detailed routing.
 export FINAL_SETUP_REPAIR = 1
+# Setup margin of the ECO stages' repair. Their repair reads the extracted
+# wires of the stage before and placement estimates for the nets that it
+# changes, and routed wires then come out longer than those estimates (on
+# run 017 a new fanout buffer's net had 0.33 pF routed).
+export ECO_SETUP_MARGIN = 0.1
+# Register clock pins over this slew at the slow corner get a buffer of their
+# own in the functional ECO (eco.tcl). Sign-off allows 0.15 ns at typical,
+# where the slew is about 0.87 of the slow corner's on this tree (run 017).
+export CLOCK_PIN_SLEW_NS = 0.14
+export CLOCK_PIN_BUFFER = sg13g2_buf_8
+export CLOCK_PIN_GROUP_UM = 150
 # Registers that take useful skew, and the cells in front of each clock pin
 # Without the skew the label fetch stayed at -2.3 ns after the ECO's setup
 # repair (run 014); with it, run 013's final report read +2.24 ns.

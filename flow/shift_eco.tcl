@@ -25,8 +25,7 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-read_spef -corner slow $::env(BUILD)/eco.spef
-read_spef -corner fast $::env(BUILD)/eco_fast.spef
+read_routed_parasitics eco
 
 # Nets driven by the pads stay as they are: the scan inputs' pad nets also
 # feed the camera registers, whose functional setup a hold buffer there
