@@ -27,6 +27,9 @@ set hold_slack [sta::worst_slack_cmd min]
 remove_fillers
 set before [instance_masters]
 global_route -start_incremental
+# Removing the fillers and starting the incremental routing leave nets
+# whose estimates repair refuses (EST-0104), so the views are read again.
+read_routed_parasitics route
 # Slew, capacitance and fanout from the routed wires: sign-off found 497
 # slew and 77 capacitance misses on run 012, whose ECO left this out.
 repair_electrical

@@ -43,6 +43,9 @@ if {$::env(FLOW_SDC) ne "flow/sdc/func.sdc"} {
 remove_fillers
 set before [instance_masters]
 global_route -start_incremental
+# Removing the fillers and starting the incremental routing leave nets
+# whose estimates repair refuses (EST-0104), so the views are read again.
+read_routed_parasitics shift_eco
 unset_case_analysis [get_ports test_mode]
 repair_electrical
 set_case_analysis 0 [get_ports test_mode]

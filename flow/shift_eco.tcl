@@ -84,6 +84,9 @@ if {[sta::worst_slack_cmd min] < 0} {
   remove_fillers
   set before [instance_masters]
   global_route -start_incremental
+  # Removing the fillers and starting the incremental routing leave nets
+  # whose estimates repair refuses (EST-0104), so the views are read again.
+  read_routed_parasitics eco
   repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -allow_setup_violations
   delay_scan_links
   reroute_changed $before
