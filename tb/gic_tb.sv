@@ -403,7 +403,11 @@ module gic_tb;
   logic [95:0] assembly = '0;
   int          word_count = 0;
   bit          gap_needed = 1'b0;
-  bit          cut_allowed = 1'b0;
+  // The power-on reset allows a cut record as pulse_rst_n does, until
+  // settle_after_reset: before reset has acted the registers hold their
+  // random start, and on run 018's final netlist seed 1 of every test put
+  // rec_valid high at a rec_clk edge under the power-on reset.
+  bit          cut_allowed = 1'b1;
   int          discard_parity = -1;
   int          records_seen = 0;
   int          records_discarded = 0;
