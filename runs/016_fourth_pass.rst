@@ -216,5 +216,7 @@ broken-wire check rerouted 5 trunk nets after the shift-mode ECO's routing.
 record was written. Its timing check read setup -0.255 ns at the slow corner in
 func and bist (map_q[1023] to label_list.entry_q[1853]/D, 24 endpoints, -2.47
 ns in all) and hold met in every mode and corner; parasitics, electrical,
-crossings and grid passed, and clocks stayed open. The rest of that run and
-the own checks were not read.
+crossings and grid passed, and clocks stayed open. Its log, read afterwards,
+ends after gate-level simulation (24 of 24): the end of the session stopped it
+before routing, DRC and LVS, and the own checks were not run on run 017. Run 018
+(018_eco_estimates.rst) follows from its reports.

@@ -178,6 +178,16 @@ Overflow is the global router's total after its last round.
      - 1.666 (final, sign-off)
      - 96,975 (final, own utilization check)
      - `016_fourth_pass.rst`_
+   * - 018
+     - GDS and make signoff from run 016's routed database; ECO estimates under the SPEF, clock-pin buffers
+     - -0.173 at sign-off and in the final report (label-list write); +0.100 in the final stage's estimate
+     - -1.34 at sign-off
+     - met in every mode and corner at sign-off (+0.084)
+     - 0
+     - sign-off's main and density decks clean
+     - 1.670 (final, sign-off)
+     - 97,180 (final, own utilization check)
+     - `018_eco_estimates.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst
 .. _003_mutants.rst: 003_mutants.rst
@@ -190,3 +200,4 @@ Overflow is the global router's total after its last round.
 .. _013_second_pass.rst: 013_second_pass.rst
 .. _014_third_pass.rst: 014_third_pass.rst
 .. _016_fourth_pass.rst: 016_fourth_pass.rst
+.. _018_eco_estimates.rst: 018_eco_estimates.rst

@@ -1,16 +1,16 @@
 name,figure,value
 gic,bench_line_cycles,1035
-gic,cell_area_um2,1.66562e+06
+gic,cell_area_um2,1.66961e+06
 gic,core_area_um2,6.2997e+06
 gic,die_area_um2,1.04696e+07
 gic,excepted_endpoints,8754
 gic,exceptions,21
-gic,hold_slack_ns,-0.058455
+gic,hold_slack_ns,0.084047
 gic,max_delays_ns,74.085
 gic,multicycles,1
 gic,period_ns,8.695
-gic,power_mw,154.926
-gic,setup_slack_ns,-0.378503
+gic,power_mw,155.092
+gic,setup_slack_ns,-0.172934
 gic,synth_cells,125703
 gic,timed_endpoints,90276
-gic,wire_length_um,7.0383e+06
+gic,wire_length_um,7.04535e+06

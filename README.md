@@ -10,9 +10,9 @@ status are reached over an SPI slave. The core runs at 115 MHz and holds twelve
 SRAM macros: eight 512x64 line-store memories and four 256x32 two-port memories for
 the defect table.
 
-![routed chip, run 016](runs/routed016.png)
+![routed chip, run 018](runs/routed018.png)
 
-The picture is the routed chip of run 016 without the power grid (`flow/picture.tcl`
+The picture is the routed chip of run 018 without the power grid (`flow/picture.tcl`
 on its final database, reduced to 800 pixels and 64 colours with ImageMagick's
 `convert`): the pad ring, the four table macros along the north edge, the west
 line-store column on the core's west edge and the east column beside the record
@@ -31,30 +31,28 @@ antenna diodes, detailed routing, a functional ECO on the routed database (`make
 eco`), a shift-mode hold ECO (`make shift_eco`), a final stage that repairs slew,
 capacitance, hold and setup once more and writes the final database (`make final`),
 and streaming (`make gds`). After each ECO routing the flow reroutes any net whose
-wire the router left cut (`flow/eco_procs.tcl`). Run 016 (runs/016_fourth_pass.rst)
-is the latest pass: `make signoff RECORD=1` on commit 0516e91, whose flow it ran.
-Sign-off ended SIGNOFF FAIL with 21 checks passed. Parasitics, electrical, DRC and
-LVS failed only because their pending rows, now removed, were still listed. What
-stays open, each in signoff/pending with its figure and cause: setup -0.379 ns at
-the slow corner on the label-list write (the flow's nominal extraction read -0.041
-ns; sign-off takes the capacitance times 1.12 there), shift-mode hold down to
--0.058 ns on up to five scan links, clock-pin slew of 388 ps on 9 registers, and the
-'tool:' row for the bond-pad ports on TopMetal2. The own checks all passed,
-electromigration included.
+wire the router left cut (`flow/eco_procs.tcl`). The ECO stages read the previous
+stage's extracted wires scaled as sign-off scales them (capacitance times 1.12 slow,
+0.88 fast), with placement estimates for the nets that they change, and the
+functional ECO gives register clock pins on long tree nets a buffer of their own.
 
-Commit 360dbc3, after run 016, changes the flow from the ECO on: the ECO stages
-read slow and fast SPEF files whose capacitance is scaled by 1.12 and 0.88 as
-sign-off's is, and the shift-mode ECO puts delay cells in front of scan inputs
-that its repair leaves under the hold margin. Run 017 used that flow from run 016's
-routed database. Its sign-off run had not finished when this was written; its
-timing check read setup -0.255 ns at the slow corner (24 endpoints, -2.47 ns in
-all, label-list write from map_q[1023]) and hold met in every mode and corner,
-shift mode included; parasitics and electrical passed and clocks stayed open.
+Run 018 (runs/018_eco_estimates.rst) is the latest pass: `make signoff RECORD=1` on
+commit d2ee181, whose flow ran the ECO, shift-mode ECO, final stage and GDS from
+run 016's routed database. Sign-off ended SIGNOFF FAIL with 24 checks passed.
+Clock-pin slew is now met (98 ps at worst, 150 ps allowed), and the pending row of
+clocks is removed; sign-off failed that check only because the row was still
+listed. Hold is met in every mode and corner. Gate-level simulation failed seed 1 of
+each of the twelve runs at 73.9 ns, under the power-on reset, where the bench judged
+the record port before reset had acted; with the bench corrected (commit 0bf94aa),
+`signoff run --only gatesim,bench` on run 018's final netlist passed 24 of 24 and 17
+of 17. What stays open, each in signoff/pending with its figure and cause: setup
+-0.173 ns at the slow corner on the label-list write (15 endpoints), and the
+'tool:' row for the bond-pad ports on TopMetal2. The own checks all passed.
 
 ## Targets and results
 
-All figures come from run 016 and its sign-off run (`make signoff RECORD=1`, commit
-0516e91), unless the row says otherwise. The run records are in runs/, and the
+All figures come from run 018 and its sign-off run (`make signoff RECORD=1`, commit
+d2ee181), unless the row says otherwise. The run records are in runs/, and the
 sign-off figures in runs/signoff.csv.
 
 | target | requirement | measured | status |
@@ -65,32 +63,33 @@ sign-off figures in runs/signoff.csv.
 | mutants | 26 of 30, 14 of 20 control | pass | met |
 | cells | about 31,000 planned, ceiling 62,000 | about 59,600 logic cells (synthesis at RTL freeze, same netlist) | ceiling met, plan exceeded |
 | macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met |
-| utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair, 53.77% on the final database, on the freeze outline (core 2,509.92 um) | met |
-| setup at 115 MHz, slow corner | slack at least 0 | -0.379 ns, contact_label_q[0] to label_list.entry_q[296]/D, 231 endpoints (-29.6 ns in all), func and bist; record outputs met | open |
-| hold, every mode and corner | slack at least 0 | shift mode: -0.042 ns (slow), -0.019 ns (typical), -0.058 ns (fast, 5 endpoints); met in func and bist | open |
+| utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair (run 016), 53.84% on the final database, on the freeze outline (core 2,509.92 um) | met |
+| setup at 115 MHz, slow corner | slack at least 0 | -0.173 ns, map_q[1023] to label_list.entry_q[1853]/D, 15 endpoints (-1.34 ns in all), func and bist; record outputs met | open |
+| hold, every mode and corner | slack at least 0 | met in every mode and corner (worst +0.084 ns) | met |
 | global routing | no overflow | none | met |
 | detailed routing | no violation | none; no open net (sign-off's routing check) | met |
 | antennas | no violation | pass | met |
 | DRC with seal ring and fill | clean | main and density decks clean (Metal2 fill coverage met in every 800 um window) | met |
 | LVS | clean | clean | met |
-| equivalence, structure, crossings, rtl, gate-level simulation | pass | pass | met |
+| equivalence, structure, crossings, rtl | pass | pass | met |
+| gate-level simulation | pass | 12 of 24 in the sign-off run (seed 1 of every run, a bench fault under the power-on reset); 24 of 24 with the corrected bench of commit 0bf94aa (`signoff run --only gatesim,bench`) | met with the corrected bench |
 | slew, capacitance, fanout | Liberty limits | pass in every mode and corner | met |
-| clock-pin slew | at most 150 ps | 388 ps at typical on 9 of 12,547 pins | open |
-| IR drop at 1.25 times peak | 2% per rail | sign-off's static drop at its own power: VDD 1.06%, VSS 0.96%; own check at 1.25 times: VDD 15.8 mV, VSS 14.4 mV of 24 mV | met |
-| electromigration at 1.25 times peak | 60% of the LEF's DC limit | worst strap 0.555 (a Metal1 rail), worst via 0.290, worst pad connection 0.504 (`make check-em`) | met |
-| clock-trunk current | 60% of the LEF's DC limit | worst 0.127 of the limit, core_clk's trunk on Metal2 (`make check-trunk`) | met |
+| clock-pin slew | at most 150 ps | 98 ps at worst | met |
+| IR drop at 1.25 times peak | 2% per rail | sign-off's static drop at its own power (155.1 mW): 1.06%; own check at 1.25 times: VDD 15.8 mV, VSS 14.5 mV of 24 mV | met |
+| electromigration at 1.25 times peak | 60% of the LEF's DC limit | worst strap 0.556 (a Metal1 rail), worst via 0.290, worst pad connection 0.505 (`make check-em`) | met |
+| clock-trunk current | 60% of the LEF's DC limit | worst 0.129 of the limit, core_clk's trunk on Metal2 (`make check-trunk`) | met |
 | BIST on the final netlist | pass on all twelve macros | pass, 12 of 12 macros (`make check-bist`) | met |
 | scan shift through eight chains | pass on the final netlist | pass, 8 chains of 1,568 to 1,569 flip-flops (`make check-scan`) | met |
 | four-state simulation | no unknown control output after reset | pass (`make check-four-state`) | met |
-| signal layers | Metal1 to Metal5 | pass, 91,794 nets (`make check-layers`); sign-off's top_layer item counts the bond-pad ports on TopMetal2 ('tool:' row) | met by the own check |
+| signal layers | Metal1 to Metal5 | pass, 91,976 nets (`make check-layers`); sign-off's top_layer item counts the bond-pad ports on TopMetal2 ('tool:' row) | met by the own check |
 
 Timing sign-off is flat, because the chip is one level with no hardened blocks.
 Sign-off leaves out the kit's extra DRC rules (`extra_rules = false`), as a release
 of this size does, because with them the check took two and a half hours on this
 die. The main deck and the density rules run.
 
-Sign-off's crossings check, which failed on run 015 on cam_d0, passed on run 016 with
-that path listed with its reason.
+Sign-off's crossings check, which failed on run 015 on cam_d0, passed on runs 016 and
+018 with that path listed with its reason.
 
 ## Layout of the repository
 
