@@ -15,7 +15,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF_OUT ?= build/signoff
 STAMP = scripts/stamp
 
-.PHONY: all synth floorplan scan pdn place cts shift_hold groute route eco shift_eco final gds signoff \
+.PHONY: all synth floorplan scan pdn place cts shift_hold groute route eco shift_eco close final gds signoff \
 	check-floorplan early picture clean openroad FORCE
 .DELETE_ON_ERROR:
 
@@ -88,7 +88,14 @@ $(BUILD)/shift_eco.stamp: FORCE | $(BUILD)
 		MAX_LAYER=$(MAX_LAYER) CTS_MIN_LAYER=$(CTS_MIN_LAYER) ROUTE_ADJUST_METAL2=$(ROUTE_ADJUST_METAL2) \
 		ROUTE_ADJUST_METAL3=$(ROUTE_ADJUST_METAL3) ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER)
 $(BUILD)/final.stamp: FORCE | $(BUILD)
-	@$(STAMP) $@ flow/final.tcl flow/eco_procs.tcl $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' HOLD_MARGIN=$(HOLD_MARGIN) \
+	@$(STAMP) $@ flow/final.tcl flow/eco_procs.tcl $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' \
+		FINAL_SIZE_MARGIN=$(FINAL_SIZE_MARGIN) 'FINAL_WEAK_BUFFERS=$(FINAL_WEAK_BUFFERS)' FINAL_SIZE_BUFFER=$(FINAL_SIZE_BUFFER) \
+		WIRE_MEND_ROUNDS=$(WIRE_MEND_ROUNDS) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_DR_ITERATIONS=$(ROUTE_DR_ITERATIONS) \
+		ANTENNA_DIODE=$(ANTENNA_DIODE) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) MIN_LAYER=$(MIN_LAYER) \
+		MAX_LAYER=$(MAX_LAYER) CTS_MIN_LAYER=$(CTS_MIN_LAYER) ROUTE_ADJUST_METAL2=$(ROUTE_ADJUST_METAL2) \
+		ROUTE_ADJUST_METAL3=$(ROUTE_ADJUST_METAL3) ROUTE_ADJUST_UPPER=$(ROUTE_ADJUST_UPPER)
+$(BUILD)/close.stamp: FORCE | $(BUILD)
+	@$(STAMP) $@ flow/close.tcl flow/eco_procs.tcl $(COMMON) 'FILL_CELLS=$(FILL_CELLS)' HOLD_MARGIN=$(HOLD_MARGIN) \
 		FINAL_SETUP_REPAIR=$(FINAL_SETUP_REPAIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) WIRE_MEND_ROUNDS=$(WIRE_MEND_ROUNDS) \
 		'PLACE_DONT_USE=$(PLACE_DONT_USE)' ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_DR_ITERATIONS=$(ROUTE_DR_ITERATIONS) \
 		ANTENNA_DIODE=$(ANTENNA_DIODE) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) MIN_LAYER=$(MIN_LAYER) \
@@ -169,7 +176,14 @@ $(BUILD)/shift_eco.odb: $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/shift_eco.st
 $(BUILD)/shift_eco.spef: $(BUILD)/shift_eco.odb flow/extract.tcl
 	STAGE=shift_eco $(OPENROAD) -log $(BUILD)/extract_shift_eco.log flow/extract.tcl
 
-$(BUILD)/final.odb: $(BUILD)/shift_eco.odb $(BUILD)/shift_eco.spef $(BUILD)/final.stamp
+close: $(BUILD)/close.odb
+$(BUILD)/close.odb: $(BUILD)/shift_eco.odb $(BUILD)/shift_eco.spef $(BUILD)/close.stamp
+	$(OPENROAD) -log $(BUILD)/close.log flow/close.tcl
+
+$(BUILD)/close.spef: $(BUILD)/close.odb flow/extract.tcl
+	STAGE=close $(OPENROAD) -log $(BUILD)/extract_close.log flow/extract.tcl
+
+$(BUILD)/final.odb: $(BUILD)/close.odb $(BUILD)/close.spef $(BUILD)/final.stamp
 	$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl
 
 # The final stage writes its DEF and netlist with the database

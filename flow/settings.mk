@@ -165,6 +165,11 @@ export ECO_SETUP_MARGIN = 0.1
 export CLOCK_PIN_SLEW_NS = 0.14
 export CLOCK_PIN_BUFFER = sg13g2_buf_8
 export CLOCK_PIN_GROUP_UM = 150
+# Final stage: buffers of these kinds on setup paths under the margin are
+# swapped for FINAL_SIZE_BUFFER on the closing stage's extracted wires.
+export FINAL_SIZE_MARGIN = 0.05
+export FINAL_WEAK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2
+export FINAL_SIZE_BUFFER = sg13g2_buf_8
 # Registers that take useful skew, and the cells in front of each clock pin
 # Without the skew the label fetch stayed at -2.3 ns after the ECO's setup
 # repair (run 014); with it, run 013's final report read +2.24 ns.
