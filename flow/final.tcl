@@ -15,6 +15,13 @@ source flow/eco_procs.tcl
 set ::env(ECO_NAME) final
 read_stage close 1
 
+# Diodes of this stage are numbered on from the earlier stages'.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^eco_diode_(\d+)$} [$inst getName] -> number] && $number > $::eco_diodes} {
+    set ::eco_diodes $number
+  }
+}
+
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS_MIN_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)

@@ -28,9 +28,11 @@ since, commit 4b068a3, drops a constant register that signoff's rtl check report
 The design is not signed off. The flow runs from synthesis to a GDS with seal ring
 and fill: clock trees, shift-mode hold repair, global routing with repair and
 antenna diodes, detailed routing, a functional ECO on the routed database (`make
-eco`), a shift-mode hold ECO (`make shift_eco`), a final stage that repairs slew,
-capacitance, hold and setup once more and writes the final database (`make final`),
-and streaming (`make gds`). After each ECO routing the flow reroutes any net whose
+eco`), a shift-mode hold ECO (`make shift_eco`), a closing stage that repairs slew,
+capacitance, hold and setup once more (`make close`; the final stage of runs 018 and
+before), a final stage that sizes up weak buffers on setup paths from the closing
+stage's extracted wires and writes the final database (`make final`), and streaming
+(`make gds`). After each ECO routing the flow reroutes any net whose
 wire the router left cut (`flow/eco_procs.tcl`). The ECO stages read the previous
 stage's extracted wires scaled as sign-off scales them (capacitance times 1.12 slow,
 0.88 fast), with placement estimates for the nets that they change, and the
@@ -132,7 +134,7 @@ The commits after 360dbc3 change only documents.
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
 the slow, typical and fast corners) and the project's own checks, and prints one
 line for each. `make signoff RECORD=1` renews runs/signoff.csv. The stages are
-`make synth floorplan scan pdn place cts shift_hold groute route eco shift_eco final gds`,
+`make synth floorplan scan pdn place cts shift_hold groute route eco shift_eco close final gds`,
 each saving a database under `build/gic`, and each is run again when the content of
 its scripts, settings or the SDC it reads changes. The own checks are `make check-floorplan
 check-scan check-bist check-four-state check-em check-trunk check-utilization
