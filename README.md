@@ -126,9 +126,9 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit 360dbc3 with an empty HOME it passed in 1,363 s: sources 482 s, flow 816 s,
-early 53 s, floorplan check 12 s (on commit 0516e91, run 016's flow, in 1,254 s).
-The commits after 360dbc3 change only documents.
+commit 4990e34 with an empty HOME it passed in 1,315 s: sources 436 s, flow 814 s,
+early 53 s, floorplan check 12 s. The commits after 4990e34 change the final stage's
+script, which CI does not run, and documents.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
