@@ -112,6 +112,6 @@ through its rerouting and delay cells. Not tried yet: a closing round after
 the final stage that sizes from the final database's own extraction, and
 keeping ``buf_2`` out of the ECO stages' fanout repair.
 
-The layout picture (runs/routed018.png) shows the same floorplan and wiring as
-run 016's: the densest wiring runs up the middle of the core between the two
+Run 018's layout picture, which runs/routed019.png replaces, showed the same
+floorplan and wiring as run 016's: the densest wiring runs up the middle of the core between the two
 line-store columns, and the 11 clock-pin buffers are too small to see.

@@ -188,6 +188,16 @@ Overflow is the global router's total after its last round.
      - 1.670 (final, sign-off)
      - 97,180 (final, own utilization check)
      - `018_eco_estimates.rst`_
+   * - 019
+     - GDS and make signoff; final stage sizes weak buffers on setup paths from extracted wires
+     - +0.063 at sign-off and in the final report; -0.173 before the final stage
+     - 0 at sign-off
+     - met in every mode and corner at sign-off (+0.087)
+     - 0
+     - sign-off's main and density decks clean
+     - 1.670 (final, sign-off)
+     - CELLS (final, own utilization check)
+     - `019_final_sizing.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst
 .. _003_mutants.rst: 003_mutants.rst
@@ -201,3 +211,4 @@ Overflow is the global router's total after its last round.
 .. _014_third_pass.rst: 014_third_pass.rst
 .. _016_fourth_pass.rst: 016_fourth_pass.rst
 .. _018_eco_estimates.rst: 018_eco_estimates.rst
+.. _019_final_sizing.rst: 019_final_sizing.rst
