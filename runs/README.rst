@@ -196,7 +196,7 @@ Overflow is the global router's total after its last round.
      - 0
      - sign-off's main and density decks clean
      - 1.670 (final, sign-off)
-     - CELLS (final, own utilization check)
+     - 97,181 (final, own utilization check)
      - `019_final_sizing.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst

@@ -40,12 +40,15 @@ functional ECO gives register clock pins on long tree nets a buffer of their own
 
 Run 019 (runs/019_final_sizing.rst) is the latest pass: `make signoff RECORD=1` on
 commit 2653255, from run 018's stages up to the closing stage. Sign-off ended
-SIGNOFF FAIL with 26 checks passed, slack failed and routing open. Setup is met at every corner (+0.063 ns at the slow corner, the
-label-list write) and hold in every mode and corner (+0.087 ns at worst); the
-pending row of slack is removed, since sign-off failed that check only because the
-row was still listed (every timing item passed). What stays open is the 'tool:' row of routing, which counts
-the 62 bond-pad ports on TopMetal2 as nets above Metal5 (`make check-layers`
-stands in and passes). The own checks had not finished when this was written.
+SIGNOFF FAIL with 26 checks passed, slack failed and routing open. Setup is met at
+every corner (+0.063 ns at the slow corner, the label-list write) and hold in every
+mode and corner (+0.087 ns at worst). Slack failed only because its pending row was
+still listed (every timing item passed); the row is removed, and with the checkout so
+changed `signoff run signoff/gic.toml --only slack` on run 019 passed 60 of 60
+items. What stays open is the 'tool:' row of routing, which counts the 62 bond-pad
+ports on TopMetal2 as nets above Metal5 (`make check-layers` stands in and passes).
+All own checks passed on run 019. The full sign-off has not been run again since the
+slack row's removal, so no SIGNOFF OPEN verdict stands yet.
 
 Run 018 (runs/018_eco_estimates.rst) ran commit d2ee181's ECO, shift-mode ECO,
 closing stage and GDS from run 016's routed database. It met clock-pin slew (98 ps
