@@ -49,7 +49,7 @@ passed, slack failed and routing open; runs/signoff.csv holds its figures.
 - **slack** failed only because its pending row was still listed: all 60
   timing items passed. Setup is +0.063 ns at the slow corner in func and
   bist (the label-list write), +0.981 ns at typical and +1.082 ns at fast;
-  shift-mode setup has 19.8 ns or more. Hold is +0.087 ns (slow), +0.243 ns
+  shift-mode setup has 19.8 ns or more. Hold is +0.086 ns (slow), +0.243 ns
   (typical) and +0.109 ns (fast) in func and bist, and +0.242, +0.190 and
   +0.109 ns in shift. The row is removed.
 - **routing** is open on its 'tool:' row only (the 62 bond-pad ports on
@@ -64,8 +64,19 @@ The layout picture (runs/routed019.png) shows the floorplan and wiring of run
 016 unchanged: the final stage moved 21 cells by 12.9 um at most.
 
 With the slack row removed from the checkout, ``signoff run signoff/gic.toml
---only slack`` on run 019 passed 60 of 60 items. The full sign-off was not run
-again after that.
+--only slack`` on run 019 passed 60 of 60 items. The full ``signoff run
+signoff/gic.toml -j 4`` then ran again on run 019's build with commit
+aadcb55's sign-off files (the flow and bench are those of commit 2653255) and
+ended SIGNOFF OPEN in 49 minutes: 29 checks passed, the locked limits
+compared equal (lock 2 of 2), and routing is open on its 'tool:' row only.
+Every figure equalled the recorded run's (setup +0.063 ns, hold +0.086 ns,
+155.09 mW).
+
+::
+
+  OPEN  routing      5 of 6 items passed, 1587 s
+          fail top_layer: 62 nets above Metal5: cam_clk on TopMetal2 at 105.000 360.000 um, ...
+  SIGNOFF OPEN gic (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
 The own checks all passed on run 019: floorplan, scan shift (8 chains of
 1,568 to 1,569 flip-flops), BIST (12 of 12 macros), four-state,

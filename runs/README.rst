@@ -192,7 +192,7 @@ Overflow is the global router's total after its last round.
      - GDS and make signoff; final stage sizes weak buffers on setup paths from extracted wires
      - +0.063 at sign-off and in the final report; -0.173 before the final stage
      - 0 at sign-off
-     - met in every mode and corner at sign-off (+0.087)
+     - met in every mode and corner at sign-off (+0.086)
      - 0
      - sign-off's main and density decks clean
      - 1.670 (final, sign-off)

@@ -42,13 +42,14 @@ Run 019 (runs/019_final_sizing.rst) is the latest pass: `make signoff RECORD=1` 
 commit 2653255, from run 018's stages up to the closing stage. Sign-off ended
 SIGNOFF FAIL with 26 checks passed, slack failed and routing open. Setup is met at
 every corner (+0.063 ns at the slow corner, the label-list write) and hold in every
-mode and corner (+0.087 ns at worst). Slack failed only because its pending row was
+mode and corner (+0.086 ns at worst). Slack failed only because its pending row was
 still listed (every timing item passed); the row is removed, and with the checkout so
 changed `signoff run signoff/gic.toml --only slack` on run 019 passed 60 of 60
 items. What stays open is the 'tool:' row of routing, which counts the 62 bond-pad
 ports on TopMetal2 as nets above Metal5 (`make check-layers` stands in and passes).
-All own checks passed on run 019. The full sign-off has not been run again since the
-slack row's removal, so no SIGNOFF OPEN verdict stands yet.
+The full sign-off then ran again on run 019's build with commit aadcb55's sign-off
+files and ended SIGNOFF OPEN: 29 checks passed, and routing is open on its 'tool:'
+row only. All own checks passed on run 019.
 
 Run 018 (runs/018_eco_estimates.rst) ran commit d2ee181's ECO, shift-mode ECO,
 closing stage and GDS from run 016's routed database. It met clock-pin slew (98 ps
@@ -73,7 +74,7 @@ sign-off figures in runs/signoff.csv.
 | macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met |
 | utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair (run 016), 53.84% on the final database, on the freeze outline (core 2,509.92 um) | met |
 | setup at 115 MHz, slow corner | slack at least 0 | +0.063 ns (label-list write, func and bist); record outputs met | met |
-| hold, every mode and corner | slack at least 0 | met in every mode and corner (worst +0.087 ns) | met |
+| hold, every mode and corner | slack at least 0 | met in every mode and corner (worst +0.086 ns) | met |
 | global routing | no overflow | none | met |
 | detailed routing | no violation | none; no open net (sign-off's routing check) | met |
 | antennas | no violation | pass | met |
