@@ -15,7 +15,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF_OUT ?= build/signoff
 STAMP = scripts/stamp
 
-.PHONY: all synth floorplan scan pdn place cts shift_hold groute route eco shift_eco close final gds signoff \
+.PHONY: all synth floorplan scan pdn place cts shift_hold groute route eco shift_eco close final gds signoff handoff \
 	check-floorplan early picture clean openroad FORCE
 .DELETE_ON_ERROR:
 
@@ -243,6 +243,25 @@ check-layers:
 OWN_CHECKS = check-floorplan check-scan check-bist check-four-state check-em check-trunk check-utilization check-layers
 signoff: $(BUILD)/final.gds $(FINAL_REPORTS)
 	SIGNOFF_OUT=$(SIGNOFF_OUT) THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff_all $(OWN_CHECKS)
+
+# Hand-off views
+# The timing models, abstract and parasitics come from the final database,
+# one corner per session, and the power report from the sign-off run's
+# figures, so `make signoff` comes first.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = slow typical fast
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/gic_$(corner).lib) $(HANDOFF)/power.rpt $(BUILD)/final.gds
+	cp $(BUILD)/final.gds $(HANDOFF)/gic.gds
+	cp $(BUILD)/final.v $(HANDOFF)/gic.v
+	$(foreach sdc,$(SDC_FILES),cp $(sdc) $(HANDOFF)/gic_$(notdir $(sdc));)
+	ls -l $(HANDOFF)
+
+$(HANDOFF)/gic_%.lib: $(BUILD)/final.odb flow/handoff.tcl $(FLOW_SDC)
+	CORNER=$* $(OPENROAD) -log $(BUILD)/handoff_$*.log flow/handoff.tcl
+
+$(HANDOFF)/power.rpt: $(SIGNOFF_RUN)/report.json scripts/power/power_report.py
+	mkdir -p $(HANDOFF)
+	python3 scripts/power/power_report.py --run $(SIGNOFF_RUN) --db $(BUILD)/final.odb --out $@
 
 # Measured after the tree and both modes' hold repair, where the outline was
 # derived at RTL freeze: placement alone lacks about 0.18 mm2 of cells.

@@ -54,17 +54,18 @@ Results so far
        orientation and halo items, which shows the check failing on a bad input.
    * - Clock trees, shift-mode hold, global and detailed routing
      - the flow (runs 007 and 008)
-     - trees built, setup -0.69 ns at one endpoint after the tree. Global routing
-       leaves overflow over the line-store macros (run 007), so the first full pass
-       routes in detail with it; see the run records.
+     - complete on run 019. Clock-pin slew is 98 ps at worst, global routing ends
+       without overflow and detailed routing without violation or open net. Run 007
+       left overflow over the line-store macros, which the later floorplans removed.
    * - Scan shift, BIST on the final netlist, four-state simulation
      - project scripts
-     - written, and pass on the run-005 netlist and fail on planted faults. Not yet
-       run on a final netlist.
+     - pass on run 019's final netlist (eight chains of 1,568 to 1,569 flip-flops,
+       BIST on 12 of 12 macros), and fail on planted faults
    * - Electromigration and IR, clock-trunk current, final utilization
      - project scripts
-     - written, and fail on a narrowed strap or trunk. Not yet run on sign-off files
-       of this chip.
+     - pass on run 019's sign-off files. The worst strap is a Metal1 rail at 0.556 of
+       the limit, and the worst trunk is at 0.129. Both checks fail on a narrowed strap
+       or trunk.
    * - Constraints of the three modes
      - ``signoff run --early`` on a placed database
      - pass on the sdc, constrained and exceptions checks. The record outputs'
@@ -76,7 +77,8 @@ Results so far
        as crossings
    * - Sign-off timing, power, IR drop, DRC, LVS
      - ``signoff run``
-     - not run yet on a final database
+     - SIGNOFF OPEN on run 019's final database with 29 checks passed. Routing stays
+       open on its pending 'tool:' row, which counts the bond-pad ports on TopMetal2.
 
 Four of the surviving mutants of the whole-design draw change nothing that a port
 can show, and the sign-off pending list gives the reason for each.

@@ -66,26 +66,41 @@ test pins.
 Hand-off views
 --------------
 
-The flow builds the chip from the repository's own checkout, but it ends at global
-placement for now, so none of these views exists yet.
+``make handoff``, run after ``make signoff``, writes the views to ``build/gic/handoff``.
+The timing models and parasitics come from the final database with one corner loaded
+per session, and the power report is made from the sign-off run's power figures on the
+same database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 26 74
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``gic.gds``
      - the full die, pad ring, bond pads, seal ring and fill included
-   * - LEF
-     - abstract of the die with its pads, for package and board tools
-   * - Liberty
-     - timing model of the ports at the slow, typical and fast corners
-   * - Netlist
+   * - ``gic.lef``
+     - abstract of the die with its pad pins, every layer in use blocked
+   * - ``gic_slow.lib``, ``gic_typical.lib``, ``gic_fast.lib``
+     - timing model of the ports in the functional mode at 1.08 V and 125 C, 1.2 V and
+       25 C, and 1.32 V and -40 C
+   * - ``gic.v``
      - the final Verilog netlist of ``gic``, scan included
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - the constraints of the three modes, ``func``, ``shift`` and ``bist``
+   * - ``gic_slow.spef``, ``gic_typical.spef``, ``gic_fast.spef``
+     - parasitics of the final layout, the kit's nominal capacitance at the typical
+       corner, and times 1.12 and 0.88 at the slow and fast corners, as sign-off takes it
+   * - ``gic_func.sdc``, ``gic_shift.sdc``, ``gic_bist.sdc``
+     - the constraints of the three modes
+   * - ``power.rpt``
+     - power at the sign-off workload, by kind and by group of cells
+
+The timing models also carry setup and hold arcs from ``cam_d0[7:0]`` to ``core_clk``.
+They belong to the scan inputs of the chains' first flip-flops, which take no data in
+the functional mode, and can be ignored. The forwarded clock ``rec_clk`` is a generated
+clock on its own output port, and OpenSTA's model writer gives that pin arcs from
+itself, which a reader drops with a warning (OpenSTA's 1212). Its delay from
+``core_clk`` is therefore missing from the models. The record port is timed against
+``rec_clk`` at the pins in the chip's own sign-off, as the interface specification
+states.
 
 The chip is one level, so its sign-off timing is flat and already includes the pads.

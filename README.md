@@ -133,9 +133,8 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit 4990e34 with an empty HOME it passed in 1,315 s: sources 436 s, flow 814 s,
-early 53 s, floorplan check 12 s. The commits after 4990e34 change the final stage's
-script, which CI does not run, and documents.
+commit 528b716 with an empty HOME it passed in 1,322 s: sources 448 s, flow 792 s,
+early 72 s, floorplan check 10 s.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
@@ -145,5 +144,8 @@ line for each. `make signoff RECORD=1` renews runs/signoff.csv. The stages are
 each saving a database under `build/gic`, and each is run again when the content of
 its scripts, settings or the SDC it reads changes. The own checks are `make check-floorplan
 check-scan check-bist check-four-state check-em check-trunk check-utilization
-check-layers`. `python3 -m unittest` runs the model's self-tests, and
+check-layers`. `make handoff`, after `make signoff`, writes the hand-off views to build/gic/handoff:
+the GDS, an abstract LEF, timing models at the three corners, the netlist, SPEF at the
+three corners, the three modes' SDC and a power report (see the integration notes).
+`python3 -m unittest` runs the model's self-tests, and
 `python3 model/gen_cases.py --check` confirms the committed cases.
