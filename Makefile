@@ -247,13 +247,16 @@ signoff: $(BUILD)/final.gds $(FINAL_REPORTS)
 # Hand-off views
 # The timing models, abstract and parasitics come from the final database,
 # one corner per session, and the power report from the sign-off run's
-# figures, so `make signoff` comes first.
+# figures, so `make signoff` comes first. The BIST constraints source the
+# functional ones from the repository, so the copies have them inline.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typical fast
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/gic_$(corner).lib) $(HANDOFF)/power.rpt $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(HANDOFF)/gic.gds
 	cp $(BUILD)/final.v $(HANDOFF)/gic.v
-	$(foreach sdc,$(SDC_FILES),cp $(sdc) $(HANDOFF)/gic_$(notdir $(sdc));)
+	$(foreach sdc,$(SDC_FILES),awk '/^source flow\/sdc\/[a-z]+\.sdc$$/ {system("cat " $$2); next} {print}' \
+		$(sdc) > $(HANDOFF)/gic_$(notdir $(sdc));)
+	! grep -n '^source' $(HANDOFF)/*.sdc
 	ls -l $(HANDOFF)
 
 $(HANDOFF)/gic_%.lib: $(BUILD)/final.odb flow/handoff.tcl $(FLOW_SDC)

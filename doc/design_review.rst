@@ -53,17 +53,17 @@ Results so far
      - pass on all ten items on run 005. An earlier placement failed the keep-out,
        orientation and halo items, which shows the check failing on a bad input.
    * - Clock trees, shift-mode hold, global and detailed routing
-     - the flow (runs 007 and 008)
-     - complete on run 019. Clock-pin slew is 98 ps at worst, global routing ends
+     - the flow (runs 007 to 020)
+     - complete on runs 019 and 020. Clock-pin slew is 98 ps at worst, global routing ends
        without overflow and detailed routing without violation or open net. Run 007
        left overflow over the line-store macros, which the later floorplans removed.
    * - Scan shift, BIST on the final netlist, four-state simulation
      - project scripts
-     - pass on run 019's final netlist (eight chains of 1,568 to 1,569 flip-flops,
+     - pass on the final netlists of runs 019 and 020 (eight chains of 1,568 to 1,569 flip-flops,
        BIST on 12 of 12 macros), and fail on planted faults
    * - Electromigration and IR, clock-trunk current, final utilization
      - project scripts
-     - pass on run 019's sign-off files. The worst strap is a Metal1 rail at 0.556 of
+     - pass on the sign-off files of runs 019 and 020. The worst strap is a Metal1 rail at 0.556 of
        the limit, and the worst trunk is at 0.129. Both checks fail on a narrowed strap
        or trunk.
    * - Constraints of the three modes
@@ -77,8 +77,10 @@ Results so far
        as crossings
    * - Sign-off timing, power, IR drop, DRC, LVS
      - ``signoff run``
-     - SIGNOFF OPEN on run 019's final database with 29 checks passed. Routing stays
-       open on its pending 'tool:' row, which counts the bond-pad ports on TopMetal2.
+     - SIGNOFF OPEN on run 019's final database (29 checks passed) and on run 020, a
+       full rebuild (28 passed, with the record check left out by ``RECORD=1``).
+       Routing stays open on its pending 'tool:' row, which counts the bond-pad ports
+       on TopMetal2.
 
 Four of the surviving mutants of the whole-design draw change nothing that a port
 can show, and the sign-off pending list gives the reason for each.

@@ -198,6 +198,16 @@ Overflow is the global router's total after its last round.
      - 1.670 (final, sign-off)
      - 97,181 (final, own utilization check)
      - `019_final_sizing.rst`_
+   * - 020
+     - full rebuild of commit 528b716 from a clean checkout to GDS and make signoff
+     - +0.063 at sign-off, as run 019
+     - 0 at sign-off
+     - met in every mode and corner at sign-off (+0.086)
+     - 0
+     - sign-off's main and density decks clean
+     - 1.670 (final, sign-off)
+     - 97,181 (final, own utilization check)
+     - `020_rebuild.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst
 .. _003_mutants.rst: 003_mutants.rst
@@ -212,3 +222,4 @@ Overflow is the global router's total after its last round.
 .. _016_fourth_pass.rst: 016_fourth_pass.rst
 .. _018_eco_estimates.rst: 018_eco_estimates.rst
 .. _019_final_sizing.rst: 019_final_sizing.rst
+.. _020_rebuild.rst: 020_rebuild.rst

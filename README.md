@@ -17,7 +17,8 @@ on its final database, reduced to 800 pixels and 64 colours with ImageMagick's
 `convert`): the pad ring, the four table macros along the north edge, the west
 line-store column on the core's west edge and the east column beside the record
 port's strip, and the northeast keep-out. The densest wiring runs up through the
-middle of the core, between the two line-store columns.
+middle of the core, between the two line-store columns. Run 020's final database
+gives the same picture, pixel for pixel.
 
 ## Status
 
@@ -38,31 +39,29 @@ stage's extracted wires scaled as sign-off scales them (capacitance times 1.12 s
 0.88 fast), with placement estimates for the nets that they change, and the
 functional ECO gives register clock pins on long tree nets a buffer of their own.
 
-Run 019 (runs/019_final_sizing.rst) is the latest pass: `make signoff RECORD=1` on
-commit 2653255, from run 018's stages up to the closing stage. Sign-off ended
-SIGNOFF FAIL with 26 checks passed, slack failed and routing open. Setup is met at
-every corner (+0.063 ns at the slow corner, the label-list write) and hold in every
-mode and corner (+0.086 ns at worst). Slack failed only because its pending row was
-still listed (every timing item passed); the row is removed, and with the checkout so
-changed `signoff run signoff/gic.toml --only slack` on run 019 passed 60 of 60
-items. What stays open is the 'tool:' row of routing, which counts the 62 bond-pad
+Run 020 (runs/020_rebuild.rst) is the latest pass: `make signoff RECORD=1` on a
+clean checkout of commit 528b716, every stage built again from synthesis on a fresh
+machine in 4 hours 22 minutes. It gave every figure of run 019 again. Sign-off ended
+SIGNOFF OPEN with 28 checks passed. Setup is met at every corner (+0.063 ns at the
+slow corner, the label-list write) and hold in every mode and corner (+0.086 ns at
+worst). What stays open is the 'tool:' row of routing, which counts the 62 bond-pad
 ports on TopMetal2 as nets above Metal5 (`make check-layers` stands in and passes).
-The full sign-off then ran again on run 019's build with commit aadcb55's sign-off
-files and ended SIGNOFF OPEN: 29 checks passed, and routing is open on its 'tool:'
-row only. All own checks passed on run 019.
+All own checks passed, and `make handoff` wrote the hand-off views from the build.
 
-Run 018 (runs/018_eco_estimates.rst) ran commit d2ee181's ECO, shift-mode ECO,
-closing stage and GDS from run 016's routed database. It met clock-pin slew (98 ps
-at worst, 150 ps allowed) and hold, and left setup at -0.173 ns. Its gate-level
-simulation failed seed 1 of each run under the power-on reset, where the bench judged
-the record port before reset had acted; commit 0bf94aa corrected the bench, and run
-019's sign-off passed gate-level simulation 24 of 24.
+Run 019 (runs/019_final_sizing.rst), on commit 2653255 from run 018's stages up to
+the closing stage, was the first pass to meet setup and hold at sign-off. Its
+sign-off still listed slack as failed, only because the slack row was pending; with
+the row removed, its full sign-off ended SIGNOFF OPEN with 29 checks passed (the
+record check, which a `RECORD=1` run leaves out, among them). Run 018
+(runs/018_eco_estimates.rst) left setup at -0.173 ns and showed a bench fault under
+the power-on reset, which commit 0bf94aa corrected.
 
 ## Targets and results
 
-All figures come from run 019 and its sign-off run (`make signoff RECORD=1`, commit
-2653255), unless the row says otherwise. The run records are in runs/, and the
-sign-off figures in runs/signoff.csv.
+All figures come from run 020, the full rebuild with its sign-off run (`make signoff
+RECORD=1` on a clean checkout of commit 528b716), unless the row says otherwise. They
+equal run 019's. The run records are in runs/, and the sign-off figures in
+runs/signoff.csv.
 
 | target | requirement | measured | status |
 |---|---|---|---|
