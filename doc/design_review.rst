@@ -39,7 +39,7 @@ Results so far
        catch the two survivors that needed tests.
    * - Mutants, control logic
      - ``signoff run --only mutants``
-     - pass. 17 of 20 caught, the bar is 14.
+     - pass. 19 of 20 caught in run 020's sign-off, the bar is 14.
    * - Synthesis at W = 3
      - the flow's synthesis, slow corner
      - about 126,000 cells with ABC's buffers, 12,545 flip-flops with the one-hot

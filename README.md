@@ -67,8 +67,8 @@ runs/signoff.csv.
 |---|---|---|---|
 | bench, all twelve runs | pass on RTL | pass | met |
 | line cycles | at most 1,088 | 1,035 (`bench_line_cycles`, workload run) | met |
-| coverage | 90% lines and branches | pass | met |
-| mutants | 26 of 30, 14 of 20 control | pass | met |
+| coverage | 90% lines and branches | 99.5% of lines, 98.8% of branches | met |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30 caught, 19 of 20 control | met |
 | cells | about 31,000 planned, ceiling 62,000 | about 59,600 logic cells (synthesis at RTL freeze, same netlist) | ceiling met, plan exceeded |
 | macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met |
 | utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair (run 016), 53.84% on the final database, on the freeze outline (core 2,509.92 um) | met |
@@ -132,8 +132,8 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit 528b716 with an empty HOME it passed in 1,322 s: sources 448 s, flow 792 s,
-early 72 s, floorplan check 10 s.
+commit 19ad390 with an empty HOME it passed in 1,240 s: sources 427 s, flow 747 s,
+early 54 s, floorplan check 12 s. The commits after 19ad390 change only documents.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
