@@ -82,8 +82,58 @@ Results so far
        Routing stays open on its pending 'tool:' row, which counts the bond-pad ports
        on TopMetal2.
 
-Four of the surviving mutants of the whole-design draw change nothing that a port
-can show, and the sign-off pending list gives the reason for each.
+Mutant survivors
+----------------
+
+Run 020's sign-off draw (the same draw as run 019's, on the same RTL) left four
+survivors of the 30 drawn over the whole design and one of the 20 drawn in control
+logic. Each was read in the RTL. None of them changes a port in a way that the
+specification forbids, so no test written from the specification can catch it, and
+the bench has none that does. The RTL stays as it is. They stand in signoff/pending
+under ``bench_mutant_survivors``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 1 (all)
+     - ``frame_end`` in the segmenter's input register loses its reset
+     - The register loads ``pix_valid`` and the EOF kind on every edge, and
+       ``pix_valid`` is held low through every reset with the clock running, so the
+       register is 0 from the first edge of the reset on, as with its reset.
+   * - 17 (all)
+     - the clock into row 63's gate of the camera FIFO inverted
+     - The row then loads on the falling edge of ``cam_clk``, half a cycle early, from
+       the camera interface's registered word and the enable latched while the clock
+       is high, which are the values that the next rising edge would take. The read
+       side reads the row only after the write pointer has crossed, two or more core
+       cycles later. Only a gate-level run with delays could see it.
+   * - 22 (all)
+     - the second stage of the SPI write-toggle synchronizer inverted
+     - The strobe is the XOR of the stage and its delayed copy, so the inversion
+       cancels except in the first cycle after reset, where it gives one write to
+       the address and data that the SPI side holds. Both sit on ``rst_n``, which
+       clears them to address 0x00, the read-only ID register, so the write acts on
+       nothing.
+   * - 25 (all)
+     - in test mode, the flops of the pipeline reset synchronizer reset from the
+       CTRL reset path instead of ``rst_n``
+     - In test mode the synchronizer's output is ``rst_n`` itself, and both reset
+       sources are high whenever CTRL.PIPE_RST is clear, so the flops' state reaches
+       no register. It would show only if ``test_mode`` fell within two core edges of
+       a PIPE_RST release, and the specification holds ``test_mode`` static, or when
+       scan shifts through the two flops, which the RTL has no chains for.
+   * - 109 (control)
+     - the write strobe stuck at 1 for the CONTRAST_TH register
+     - The SPI side holds address and data from one write to the next, so the
+       register takes the same value two or three core cycles earlier than the
+       strobe would give it, still within the five cycles that the specification
+       allows. The feature unit uses only its shadow copy, loaded at the SOF marker,
+       so a port shows the change only for a write that lands in those few cycles
+       before the marker passes, which the bench cannot place (``bench_meeting_rules``).
 
 First review
 ------------
@@ -154,7 +204,8 @@ First review
        and flagged.
      - bist (start refused while streaming, records unchanged, all twelve macros
        pass), BIST on the final netlist
-     - test passes (bist). BIST on the final netlist not run yet.
+     - test passes (bist). BIST on the final netlist passes on 12 of 12 macros on
+       runs 019 and 020.
    * - R7
      - A plane delay or threshold written at column 600 splits one defect into two
        records. At frame start the first lines read the previous frame's slots, or
@@ -163,7 +214,8 @@ First review
      - Processing settings are shadow copies loaded at the SOF marker, and ring slots
        and run state are cleared there.
      - delays (mid-line writes act from the next frame), four-state simulation
-     - test passes (delays). Four-state simulation not run yet.
+     - test passes (delays). Four-state simulation passes on the final netlists of
+       runs 019 and 020.
    * - R8
      - Inside a 12 by 12 core every plane's energy is zero and the interpolation
        divides zero by zero. Near the rim, out-of-focus planes pick the wrong peak.
@@ -179,14 +231,15 @@ First review
      - The specification gives the LEF value and the 60% limit side by side, and the
        check reads the LEF.
      - electromigration and IR check, seen to fail on a strap narrowed below its limit
-     - not run yet
+     - passes on run 020 (worst strap 0.556 of the limit), fails on a narrowed strap
    * - R10
      - The sign-off utilization counts the whole core (about 51%), the plan the core
        less the keep-out (53%).
      - minor
      - The specification states its basis, and the floorplan check measures on it.
      - floorplan check
-     - floorplan check passes, 50.7% on the stated basis
+     - floorplan check passes, 50.7% on the stated basis (run 005). The final
+       database of run 020 measures 53.84% on the same basis.
    * - R11
      - A cell ceiling of 62,000 lets a synthesized netlist of 93,000 cells pass the
        size check.
@@ -197,7 +250,8 @@ First review
        1,300 cells a step of W, because the FIFO, the map, the label list and the
        label vectors are set by the function. W = 3 is the value nearest the plan.
      - first synthesis at W = 3, 5 and 7, recorded with the runs
-     - done, 58,959 logic cells. The size check has not run yet.
+     - done, 58,959 logic cells. Sign-off's size check passes on run 020 with 60,005
+       cells, buffers and ties aside.
    * - R12
      - No port budget names a load, and the record budget depends on it.
      - minor
@@ -206,7 +260,8 @@ First review
        record budget is derived with it.
      - sign-off timing on the record and SPI outputs, and the constraint checks of an
        early sign-off run on a placed database
-     - not run yet. Early constraint checks pass.
+     - passes on run 020: worst output setup +0.710 ns (``rec_data[7]``, slow
+       corner), worst output hold +2.384 ns (``spi_miso``, fast corner).
    * - R13
      - The record registers are ``core_clk`` flip-flops with an enable, so timing also
        launches them on the edge where ``rec_clk`` rises, and hold against the forwarded
@@ -215,7 +270,8 @@ First review
      - A multicycle hold exception whose written reason is the enable's phase.
      - an assertion in every testbench run that record outputs change only after
        ``rec_clk`` falls, sign-off hold on the record ports
-     - assertion passes in all twelve runs. Sign-off hold not run yet.
+     - assertion passes in all twelve runs. Sign-off hold on the record ports passes
+       on run 020 (every output hold at least +2.384 ns).
    * - R14
      - At about 64 um\ :sup:`2` per scan flip-flop, the window, macro output and FIFO
        registers alone take a large share of the planned 0.7 mm\ :sup:`2`, so the core
@@ -229,7 +285,8 @@ First review
        of 2,509.92 um.
      - cell area of the first synthesis and of the placed design, later of the routed
        chip
-     - done for synthesis and placement. Routed area not run yet.
+     - done for synthesis, placement and the routed chip (53.84% on run 020's final
+       database).
 
 Second review
 -------------

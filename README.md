@@ -68,7 +68,7 @@ runs/signoff.csv.
 | bench, all twelve runs | pass on RTL | pass | met |
 | line cycles | at most 1,088 | 1,035 (`bench_line_cycles`, workload run) | met |
 | coverage | 90% lines and branches | 99.5% of lines, 98.8% of branches | met |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30 caught, 19 of 20 control | met |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30 caught, 19 of 20 control; the five survivors change no port in a way the specification forbids, each read and listed in the design review | met |
 | cells | about 31,000 planned, ceiling 62,000 | about 59,600 logic cells (synthesis at RTL freeze, same netlist) | ceiling met, plan exceeded |
 | macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met |
 | utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair (run 016), 53.84% on the final database, on the freeze outline (core 2,509.92 um) | met |
