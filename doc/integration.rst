@@ -96,11 +96,18 @@ same database.
 
 The timing models also carry setup and hold arcs from ``cam_d0[7:0]`` to ``core_clk``.
 They belong to the scan inputs of the chains' first flip-flops, which take no data in
-the functional mode, and can be ignored. The forwarded clock ``rec_clk`` is a generated
-clock on its own output port, and OpenSTA's model writer gives that pin arcs from
-itself, which a reader drops with a warning (OpenSTA's 1212). Its delay from
-``core_clk`` is therefore missing from the models. The record port is timed against
-``rec_clk`` at the pins in the chip's own sign-off, as the interface specification
-states.
+the functional mode, and can be ignored.
+
+In the models ``rec_clk`` is an output with rising and falling arcs from the rising
+edge of ``core_clk``, as its divider flip-flop gives it, and ``rec_data`` and
+``rec_valid`` have arcs from the same edge, so the board sees the record port's skew
+as the difference between them. At 10 pF and the slow corner, for example, ``rec_clk``
+falls 8.32 ns after a ``core_clk`` edge and ``rec_data[7]``, the latest bit, rises
+8.68 ns after the same edge, and the receiver samples it on the next rising edge of
+``rec_clk``, one ``core_clk`` period later (run 020's database). The constraints'
+generated clock on the ``rec_clk`` port is removed before the model is written,
+because OpenSTA's model writer gives such a pin arcs from itself, which readers drop
+(OpenSTA's warning 1212). The record port is timed against ``rec_clk`` at the pins in
+the chip's own sign-off, as the interface specification states.
 
 The chip is one level, so its sign-off timing is flat and already includes the pads.

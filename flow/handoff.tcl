@@ -21,6 +21,10 @@ write_spef $out/gic_$corner.spef
 read_spef $out/gic_$corner.spef
 
 # Timing model of the ports in the functional mode
+# The model writer gives a generated clock on an output port arcs from that
+# port itself, which readers drop. rec_clk is therefore modelled as what it is
+# at the pins, the output of a divider flip-flop on core_clk.
+delete_generated_clock [get_clocks rec_clk]
 write_timing_model -library_name gic_$corner -cell_name gic $out/gic_$corner.lib
 
 # Abstract of the die, once

@@ -126,7 +126,10 @@ outside the repository, so the copies now carry the functional constraints
 inline and the target fails if a ``source`` line is left. OpenSTA's model
 writer gives the forwarded clock ``rec_clk`` arcs from itself, which a reader
 drops with a warning, so the models lack its delay from ``core_clk``. The
-integration notes say so.
+integration notes said so. A later change to ``flow/handoff.tcl`` removes the
+generated clock before the model is written, and on this run's final database the
+three models then read without a warning and give ``rec_clk`` arcs from
+``core_clk`` (at 10 pF and the slow corner, 8.68 ns rising and 8.32 ns falling).
 
 Not checked
 -----------
