@@ -29,6 +29,11 @@ Results so far
    * - Testbench, all twelve runs
      - ``signoff run --only design,bench``
      - pass. The workload run reads ``LINE_CYCLES`` = 1,035 (``bench_line_cycles``).
+       The merge run ends with the short-line case, whose 181 records match on the RTL
+       and, with 4 seeds each, on the synthesized and final netlists of run 020
+       (``signoff run --only gatesim``, 24 of 24). That check was seen to fail on
+       records computed from the uncut lines (65 missing, 119 unexpected) and on one
+       corrupted record.
    * - Line and branch coverage
      - ``signoff run --only coverage``
      - pass, at least 90% of lines and 90% of branches

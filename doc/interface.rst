@@ -561,12 +561,13 @@ The clocks:
 Camera port
 ~~~~~~~~~~~
 
-A line is ``cam_lval`` high for exactly 1,024 ``cam_clk`` cycles, with at least one low
-cycle between lines. ``cam_fval`` rises at least one cycle before the first ``cam_lval``
-of a frame and falls at least one cycle after the last. Every cycle with both high
-carries one column, the pixel of plane k on ``cam_d<k>``. A frame starts at a rising
-edge of ``cam_fval`` only if ``cam_fval`` has been sampled low at least once since the
-camera domain left reset, so a frame already running at reset release is skipped.
+A full line is ``cam_lval`` high for exactly 1,024 ``cam_clk`` cycles, with at least one
+low cycle between lines. ``cam_fval`` rises at least one cycle before the first
+``cam_lval`` of a frame and falls at least one cycle after the last. Every cycle with
+both high carries one column, the pixel of plane k on ``cam_d<k>``. A frame starts at a
+rising edge of ``cam_fval`` only if ``cam_fval`` has been sampled low at least once
+since the camera domain left reset, so a frame already running at reset release is
+skipped.
 A line shorter than 1,024 is completed with ``BG_LEVEL`` pixels, and pixels beyond
 1,024 are dropped. The chip completes a short line at one pixel per core cycle and
 reads no camera data meanwhile, so after a line of n pixels ``cam_lval`` must stay low

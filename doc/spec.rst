@@ -351,10 +351,10 @@ bits (``tag[1:0]``, ``data[31:0]``).
 
 When two events fall on one edge (SOF with the first pixel, or EOL with EOF), the
 second waits in a one-entry skid register and the events behind it are written one
-cycle late until the stream has a free cycle. A line is ``cam_lval`` high for exactly
-1,024 clocks with at least one low clock between lines. ``cam_fval`` rises at least
-one clock before the first ``cam_lval`` of a frame and falls at least one clock after
-the last.
+cycle late until the stream has a free cycle. A full line is ``cam_lval`` high for
+exactly 1,024 clocks with at least one low clock between lines. ``cam_fval`` rises at
+least one clock before the first ``cam_lval`` of a frame and falls at least one clock
+after the last.
 
 The FIFO has 64 entries and a head register on the read side, so 65 words fit before a
 word is dropped. Its Gray-coded pointers are each synchronized by two flip-flops.
@@ -1257,7 +1257,10 @@ bits.
        short runs dropped between runs that continue, with every label in use.
    * - merge
      - The A, B, B, A, A case and random nested shapes, against the model, and
-       merges among labels of 128 and above.
+       merges among labels of 128 and above. Then two frames whose short lines (1 to
+       1,023 pixels, the first and last lines among them) cut through defects, each
+       followed by the least ``cam_lval`` low time the camera may keep, with the
+       records, ``RECORD_COUNT`` and ``DROP_COUNT`` checked against the model.
    * - grow
      - Defects growing over many lines, and label exhaustion at exactly 256 open
        defects, with the run that finds no label dropped.
@@ -1321,7 +1324,7 @@ a bad input, and a check that cannot run counts as failed.
 
 Some outcomes are out of the testbench's reach and are listed as pending with the
 bench: requests that meet in one core cycle (the meeting rules of the interface
-specification), unknown outputs after reset (the bench is two-state), records from a
-short line, a dropped run longer than 895 pixels (which no input at the ports can
-produce), and the parts of the test-mode reset bypass that no port shows.
+specification), unknown outputs after reset (the bench is two-state), a dropped run
+longer than 895 pixels (which no input at the ports can produce), and the parts of the
+test-mode reset bypass that no port shows.
 The results of the runs are kept with the design review.

@@ -556,6 +556,79 @@ def case_gradeframe(rng):
     }
 
 
+# Pixels sent on the short lines of each frame, by line. Frame 1 has its own background
+# and BG_LEVEL, so a completion with frame 0's value or the reset value reads as halo.
+SHORT_LINES = (
+    {0: 600, 3: 1, 4: 2, 6: 333, 8: 512, 9: 513, 12: 700, 14: 959, 16: 960, 19: 1023, 23: 800},
+    {0: 250, 5: 101, 10: 640, 11: 641, 17: 1000, 23: 64},
+)
+SHORT_LINE_BG = (BG, 150)
+
+
+def short_line_defect(scene, rng, x, y):
+    radius_x = 3 + rng.random() * 5
+    radius_y = 1.5 + rng.random() * 2
+    stone = rng.random() < 0.5
+    render_defect(scene, rng, x, y, radius_x, radius_y, 1 + int(rng.random() * 3) if stone else int(rng.random() * 2),
+                  int(15 + rng.random() * 55), int(-60 + rng.random() * 20), int(rng.random() * 30),
+                  0.5 + rng.random() * 2.0)
+
+
+def case_shortline(rng):
+    """Short lines that cut through defects, the first and last lines among them, in two frames."""
+    lines = 24
+    frames = []
+    lengths = []
+    groups = []
+    for cuts, bg in zip(SHORT_LINES, SHORT_LINE_BG):
+        scene = Scene(lines, bg=bg, noise=2, rng=rng)
+
+        # A defect across every cut. Lines 3 and 4 share one at the left edge.
+        for line, length in cuts.items():
+            if length == 2 and cuts.get(line - 1) == 1:
+                continue
+            centre_y = min(max(line + rng.random() - 0.5, 0.5), lines - 1.5)
+            short_line_defect(scene, rng, max(2.5, length + rng.random() * 4 - 2), centre_y)
+
+        # A sparse field around them
+        for top in range(1, lines - 2, 6):
+            x = 10 + rng.random() * 30
+            while x < WIDTH - 10:
+                y = top + rng.random() * 4
+                near_cut = any(abs(line - y) < 6 and abs(length - x) < 25 for line, length in cuts.items())
+                if not near_cut:
+                    short_line_defect(scene, rng, x, y)
+                x += 40 + rng.random() * 50
+
+        frames.append(scene.planes())
+        lengths.append([cuts.get(line, WIDTH) for line in range(lines)])
+        groups.append(registers([("BG_LEVEL", bg)]) if bg != BG else [])
+
+    # Every cut must change the records of its frame
+    live = []
+    for frame, planes in enumerate(frames):
+        live = live + groups[frame]
+        cut = model.run_case([planes], [live], lengths=[lengths[frame]]).records
+        for line, length in SHORT_LINES[frame].items():
+            whole = list(lengths[frame])
+            whole[line] = WIDTH
+            assert model.run_case([planes], [live], lengths=[whole]).records != cut, \
+                f"frame {frame}: cutting line {line} at {length} changes no record"
+
+    # Lines eight apart share a ring slot, so a line store that kept the earlier line
+    # beyond the cut would show its defects
+    stale = sum(1 for frame, planes in enumerate(frames) for line, length in SHORT_LINES[frame].items()
+                if line >= 8 and any(abs(v - SHORT_LINE_BG[frame]) >= 40 for v in planes[0][line - 8][length:]))
+    assert stale >= 4, f"only {stale} short lines follow a defect in their ring slot"
+
+    return {
+        "frames": frames,
+        "registers": groups,
+        "lengths": lengths,
+        "expect_drops": 0,
+    }
+
+
 CASES = {
     "workload": case_workload,
     "closure": case_closure,
@@ -568,6 +641,7 @@ CASES = {
     "storm": case_storm,
     "crowd": case_crowd,
     "interleave": case_interleave,
+    "shortline": case_shortline,
 }
 
 SEEDS = {name: 0x61C1 + index for index, name in enumerate(CASES)}
@@ -606,6 +680,13 @@ def write_case(folder, case, result, window):
         for record in result.records:
             handle.write(f"{record:024x}\n")
 
+    if "lengths" in case:
+        with open(os.path.join(folder, "length.hex"), "w") as handle:
+            handle.write(HEADER + "\n")
+            for frame_lengths in case["lengths"]:
+                for length in frame_lengths:
+                    handle.write(f"{length:08x}\n")
+
 
 def summary(result):
     defects = result.defects
@@ -638,7 +719,7 @@ def build(names, out, window):
     for name in names:
         started = time.time()
         case = CASES[name](random.Random(SEEDS[name]))
-        result = model.run_case(case["frames"], case["registers"], window)
+        result = model.run_case(case["frames"], case["registers"], window, case.get("lengths"))
         if result.notes:
             raise SystemExit(f"{name}: not exactly predictable: " + "; ".join(result.notes[:4]))
         if "expect_drops" in case and result.drop_count != case["expect_drops"]:
@@ -681,9 +762,12 @@ def main():
         print_figures(build(names, scratch, args.window))
         differ = []
         for name in names:
-            for file in ("frame.hex", "regs.hex", "info.hex", "records.hex"):
+            for file in ("frame.hex", "regs.hex", "info.hex", "records.hex", "length.hex"):
                 committed = os.path.join(args.out, name, file)
-                if not os.path.exists(committed) or not filecmp.cmp(committed, os.path.join(scratch, name, file), shallow=False):
+                fresh = os.path.join(scratch, name, file)
+                if not os.path.exists(committed) and not os.path.exists(fresh):
+                    continue
+                if not os.path.exists(committed) or not os.path.exists(fresh) or not filecmp.cmp(committed, fresh, shallow=False):
                     differ.append(f"{name}/{file}")
     if differ:
         print("differ from the generator: " + ", ".join(differ))

@@ -482,14 +482,40 @@ def record_of(defect, settings):
                        defect.core_area, defect.halo_area, depth_mean, defect.darkest)
 
 
+# Short lines
+
+def check_lengths(lengths, lines):
+    if len(lengths) != lines:
+        raise ValueError(f"{len(lengths)} line lengths for a frame of {lines} lines")
+    for line, length in enumerate(lengths):
+        if not 1 <= length <= LINE_WIDTH:
+            raise ValueError(f"line {line}: length {length} is not 1 to {LINE_WIDTH}")
+
+
+def complete_short_lines(planes, lengths, bg):
+    """The frame as the line store holds it: columns n to 1,023 of a line of n pixels at
+    BG_LEVEL in every plane."""
+    check_lengths(lengths, len(planes[0]))
+    completed = []
+    for plane in planes:
+        rows = []
+        for row, length in zip(plane, lengths):
+            rows.append(list(row[:length]) + [bg] * (LINE_WIDTH - length))
+        completed.append(rows)
+    return completed
+
+
 # Whole case
 
-def run_case(frames, register_groups, window=3):
+def run_case(frames, register_groups, window=3, lengths=None):
     """Frames from reset, each a list of four planes of rows; register_groups[k] is written
-    before frame k acts (group 0 after reset, group k during frame k-1)."""
+    before frame k acts (group 0 after reset, group k during frame k-1). lengths[k], when
+    given, holds the pixels sent on each line of frame k."""
     check_window(window)
     if len(register_groups) > len(frames):
         raise ValueError("more register groups than frames")
+    if lengths is not None and len(lengths) != len(frames):
+        raise ValueError(f"line lengths for {len(lengths)} frames, not {len(frames)}")
     live = dict(REGISTER_RESET)
     budget = LabelBudget()
     records = []
@@ -503,6 +529,8 @@ def run_case(frames, register_groups, window=3):
         settings = Settings.from_registers(live)
         if frame:
             budget.start_frame(frame)
+        if lengths is not None:
+            planes = complete_short_lines(planes, lengths[frame], settings.bg_level)
 
         maps = classify_frame(planes, settings, window)
         foreground = [[c or h for c, h in zip(core, halo)] for core, halo in zip(maps.core, maps.halo)]
@@ -574,6 +602,22 @@ def read_case(folder):
     return frames, groups, info, records
 
 
+def read_lengths(folder, info):
+    """Pixels sent on each line, one list a frame, or None when length.hex is absent."""
+    path = f"{folder}/length.hex"
+    if not os.path.exists(path):
+        return None
+    lines = info[0]
+    frame_count = info[3] if len(info) > 3 else 1
+    words = read_hex(path)
+    if len(words) != frame_count * lines:
+        raise ValueError(f"{folder}: length.hex holds {len(words)} words, not {frame_count * lines}")
+    lengths = [words[frame * lines:(frame + 1) * lines] for frame in range(frame_count)]
+    for frame_lengths in lengths:
+        check_lengths(frame_lengths, lines)
+    return lengths
+
+
 def main():
     parser = argparse.ArgumentParser(description="Recompute the expected records of test case folders.")
     parser.add_argument("folders", nargs="+")
@@ -587,7 +631,7 @@ def main():
             continue
         frames, groups, info, expected = read_case(folder)
         window = args.window or (info[5] if len(info) > 5 else 5)
-        result = run_case(frames, groups, window)
+        result = run_case(frames, groups, window, read_lengths(folder, info))
         drops = 0xFFFFFFFF if result.drop_count is None else result.drop_count
         same = result.records == expected and info[1] == len(expected) and info[2] == drops
         print(f"{folder}: {len(result.records)} records, drop count {drops:#x}: {'match' if same else 'MISMATCH'}")

@@ -11,7 +11,7 @@ import gic_model as model  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = ("workload", "closure", "merge", "grow", "delays", "depth", "framend", "gradeframe", "storm", "crowd",
-         "interleave")
+         "interleave", "shortline")
 WIDTH = model.LINE_WIDTH
 
 
@@ -284,6 +284,64 @@ class FrameSettingsTest(unittest.TestCase):
         self.assertEqual(len(first.records), 1)
 
 
+class ShortLineTest(unittest.TestCase):
+
+    def block_frame(self, level=200):
+        frame = flat_frame(12, level)
+        for y in range(3, 7):
+            for x in range(500, 520):
+                paint(frame, y, x, 20)
+        return frame
+
+    def test_cut_through_a_defect(self):
+        lengths = [WIDTH] * 12
+        lengths[4] = 510
+        result = model.run_case([self.block_frame()], [BINARY], lengths=[lengths])
+        self.assertEqual(len(result.records), 1)
+        fields = model.unpack_record(result.records[0])
+        self.assertEqual((fields["x_min"], fields["x_max"], fields["core_area"]), (500, 519, 80 - 10))
+
+    def test_cut_splits_a_defect(self):
+        frame = flat_frame(12)
+        for y in range(3, 7):
+            for x in range(500, 503):
+                paint(frame, y, x, 20)
+        lengths = [WIDTH] * 12
+        lengths[4] = lengths[5] = 500
+        result = model.run_case([frame], [BINARY], lengths=[lengths])
+        self.assertEqual(len(result.records), 2)
+
+    def test_completion_with_the_frame_bg_level(self):
+        # Each frame is flat at its own BG_LEVEL, so any other completion value is halo
+        frames = [flat_frame(12, 200), flat_frame(12, 150)]
+        lengths = [[WIDTH] * 12, [WIDTH] * 12]
+        lengths[0][5] = 300
+        lengths[1][0] = 1
+        lengths[1][11] = 700
+        result = model.run_case(frames, [BINARY, [(0x13, 150)]], lengths=lengths)
+        self.assertEqual(result.records, [])
+
+        # A dark pixel beyond the cut is never seen
+        paint(frames[1], 6, 600, 100, planes=[2])
+        self.assertEqual(len(model.run_case(frames, [BINARY, [(0x13, 150)]], lengths=lengths).records), 1)
+        lengths[1][6] = 40
+        self.assertEqual(model.run_case(frames, [BINARY, [(0x13, 150)]], lengths=lengths).records, [])
+
+    def test_full_lines_change_nothing(self):
+        frame = self.block_frame()
+        full = model.run_case([frame], [BINARY], lengths=[[WIDTH] * 12])
+        self.assertEqual(full.records, model.run_case([frame], [BINARY]).records)
+
+    def test_lengths_checked(self):
+        for length in (0, WIDTH + 1):
+            lengths = [WIDTH] * 12
+            lengths[2] = length
+            with self.assertRaises(ValueError):
+                model.run_case([self.block_frame()], [BINARY], lengths=[lengths])
+        with self.assertRaises(ValueError):
+            model.run_case([self.block_frame()], [BINARY], lengths=[[WIDTH] * 11])
+
+
 class CommittedCasesTest(unittest.TestCase):
 
     def test_cases_match_model(self):
@@ -292,7 +350,7 @@ class CommittedCasesTest(unittest.TestCase):
             with self.subTest(case=name):
                 frames, groups, info, expected = model.read_case(folder)
                 window = info[5]
-                result = model.run_case(frames, groups, window)
+                result = model.run_case(frames, groups, window, model.read_lengths(folder, info))
                 drops = 0xFFFFFFFF if result.drop_count is None else result.drop_count
                 self.assertEqual(info[1], len(expected))
                 self.assertEqual(info[2], drops)

@@ -304,6 +304,7 @@ module gic_tb;
   int  cam_tail = 2;
   int  cam_vblank = 4;
   int  cam_line_length [0:MAX_LINES-1];
+  int  cam_line_gap [0:MAX_LINES-1];
   real cam_drive_delay = 2.0;
   bit  camera_abort = 1'b0;
   bit  camera_busy = 1'b0;
@@ -326,6 +327,7 @@ module gic_tb;
   // A frame ends early, with cam_fval falling, when camera_abort is set
   task automatic drive_frame(input int lines, input int first_word, input bit background);
     int column;
+    int gap;
     camera_cycle();
     cam_fval = 1'b1;
     camera_junk();
@@ -347,7 +349,10 @@ module gic_tb;
       cam_lval = 1'b0;
       cam_column = LINE_WIDTH;
       camera_junk();
-      repeat (line == lines - 1 || camera_abort ? cam_tail : cam_blank) begin
+      gap = (line == lines - 1 || camera_abort) ? cam_tail : cam_blank;
+      if (!camera_abort && cam_line_gap[line] > gap)
+        gap = cam_line_gap[line];
+      repeat (gap) begin
         camera_cycle();
         camera_junk();
       end
@@ -552,6 +557,8 @@ module gic_tb;
   logic [23:0] case_regs [0:255];
   logic [31:0] case_info [0:7];
   logic [95:0] case_records [0:MAX_RECORDS-1];
+  logic [31:0] case_length [0:MAX_FRAMES*MAX_LINES];
+  bit          case_short_lines;
   int          case_lines;
   int          case_frames;
   int          case_record_count;
@@ -562,6 +569,7 @@ module gic_tb;
   task automatic load_case(input string name);
     string folder;
     int    index;
+    int    file;
     folder = {case_root, "/", name};
 
     foreach (case_info[k])
@@ -598,6 +606,24 @@ module gic_tb;
       $readmemh({folder, "/records.hex"}, case_records);
     if (case_record_count > 0 && case_records[case_record_count - 1] === '1)
       fail($sformatf("case %s: records.hex holds fewer than %0d records", name, case_record_count));
+
+    // line lengths, every line full when length.hex is absent
+    foreach (case_length[k])
+      case_length[k] = 32'hDEAD_BEEF;
+    file = $fopen({folder, "/length.hex"}, "r");
+    case_short_lines = file != 0;
+    if (case_short_lines) begin
+      $fclose(file);
+      $readmemh({folder, "/length.hex"}, case_length);
+      for (int k = 0; k < case_frames * case_lines; k++) begin
+        if (case_length[k] < 1 || case_length[k] > LINE_WIDTH) begin
+          fail($sformatf("case %s: length.hex word %0d is 0x%08h, not a line length", name, k, case_length[k]));
+          case_length[k] = LINE_WIDTH;
+        end
+      end
+      if (case_length[case_frames * case_lines] !== 32'hDEAD_BEEF)
+        fail($sformatf("case %s: length.hex holds more than %0d lines", name, case_frames * case_lines));
+    end
 
     // register groups, one a frame
     index = 0;
@@ -651,6 +677,23 @@ module gic_tb;
     end
   endfunction
 
+  // A case's own line lengths, each short line followed by the cam_lval low time that the
+  // camera must keep for the completion, so that a line of n pixels and its gap last
+  // 1,025 camera cycles
+  task automatic use_case_lengths(input int frame);
+    for (int line = 0; line < case_lines; line++) begin
+      cam_line_length[line] = int'(case_length[frame * case_lines + line]);
+      cam_line_gap[line] = LINE_WIDTH + 1 - cam_line_length[line];
+    end
+  endtask
+
+  task automatic use_full_lines();
+    foreach (cam_line_length[k]) begin
+      cam_line_length[k] = LINE_WIDTH;
+      cam_line_gap[k] = 0;
+    end
+  endtask
+
   // With stale_tail set, an empty frame and a background frame follow the case at once, so
   // the second one's SOF reloads the grading set of the case's last frame while that
   // frame's closures still wait
@@ -664,6 +707,10 @@ module gic_tb;
     apply_first_group();
     parity = parity_frames[0];
     for (int frame = 0; frame < case_frames; frame++) begin
+      if (case_short_lines) begin
+        wait (!camera_busy);
+        use_case_lengths(frame);
+      end
       start_frame(case_lines, frame * case_lines * LINE_WIDTH, 1'b0);
       if (frame + 1 < case_frames && !group_empty(frame + 1)) begin
         wait (cam_line == case_write_line && cam_column >= 600);
@@ -679,6 +726,8 @@ module gic_tb;
       start_frame(3, 0, 1'b1);
     end
     wait (!camera_busy);
+    if (case_short_lines)
+      use_full_lines();
     expect_case_frame(-1, parity);
     expect_records({"case ", name});
     if (check_drops && case_drops != 32'hFFFF_FFFF) begin
@@ -862,6 +911,42 @@ module gic_tb;
     expect_quiet_status(16'h0000, "storm");
     run_case("crowd", 1'b1);
     expect_quiet_status(16'h0000, "crowd");
+
+    // The short-line case shares this run because the sign-off bench is held to twelve runs
+    test_short_lines();
+  endtask
+
+  // Short lines through defects, with the least blanking the camera may keep: one low
+  // cycle after a full line and 1,024 - n + 1 after a line of n pixels
+  task automatic test_short_lines();
+    int records_before;
+    int records_after;
+    int line_cycles;
+    cam_blank = 1;
+    cam_front = 1;
+    cam_tail = 1;
+    cam_vblank = 1;
+    spi_write(REG_DROP_COUNT, 16'h0000);
+    spi_write(REG_LINE_CYCLES, 16'h0000);
+    spi_write(REG_IRQ_STATUS, 16'h000F);
+    read_register(REG_RECORD_COUNT, records_before);
+
+    run_case("shortline", 1'b1);
+    expect_quiet_status(16'h0000, "shortline");
+    expect_frame_count("shortline");
+    read_register(REG_RECORD_COUNT, records_after);
+    if ((records_after - records_before + 65536) % 65536 != case_record_count)
+      fail($sformatf("shortline: RECORD_COUNT went from %0d to %0d, expected %0d more", records_before, records_after,
+                     case_record_count));
+    read_register(REG_LINE_CYCLES, line_cycles);
+    if (line_cycles < LINE_WIDTH || line_cycles > 1088)
+      fail($sformatf("shortline: LINE_CYCLES %0d, expected 1,024 to 1,088", line_cycles));
+    note($sformatf("LINE_CYCLES %0d with short lines", line_cycles));
+
+    cam_blank = 16;
+    cam_front = 2;
+    cam_tail = 2;
+    cam_vblank = 4;
   endtask
 
   task automatic test_grow();
@@ -1396,8 +1481,7 @@ module gic_tb;
   initial begin
     real period;
     forget_settings();
-    foreach (cam_line_length[k])
-      cam_line_length[k] = LINE_WIDTH;
+    use_full_lines();
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
@@ -1410,6 +1494,7 @@ module gic_tb;
     case (test_name)
       "workload":   timeout_us = 1500.0;
       "overdrive":  timeout_us = 1500.0;
+      "merge":      timeout_us = 2500.0;
       "spi":        timeout_us = 3000.0;
       "resets":     timeout_us = 6000.0;
       "framend":    timeout_us = 2000.0;
