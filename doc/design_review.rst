@@ -33,7 +33,11 @@ Results so far
        and, with 4 seeds each, on the synthesized and final netlists of run 020
        (``signoff run --only gatesim``, 24 of 24). That check was seen to fail on
        records computed from the uncut lines (65 missing, 119 unexpected) and on one
-       corrupted record.
+       corrupted record. The closure run ends with the W1C and DROP_COUNT meeting
+       rules, each written one cycle before, on and one cycle after a drop's core
+       cycle as irq shows it. They pass on the RTL and on both netlists, and failed on
+       copies of the RTL in which the clear wins over the set, the drop is counted over
+       the clear, or writes act late.
    * - Line and branch coverage
      - ``signoff run --only coverage``
      - pass, at least 90% of lines and 90% of branches

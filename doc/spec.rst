@@ -1254,7 +1254,11 @@ bits.
        fills the FIFO to exactly 65 words, then a line of 256 small defects that all
        close on the next line and 170 dots at a six-pixel pitch. Drops,
        ``DROP_COUNT``, the clear rules of IRQ_STATUS and the interrupt checked. Then
-       short runs dropped between runs that continue, with every label in use.
+       short runs dropped between runs that continue, with every label in use. Last,
+       two meeting rules from reset with the same stimulus each time: a W1C of
+       IRQ_STATUS.DROP and a write to ``DROP_COUNT``, each placed one cycle before, on
+       and one cycle after the core cycle of a drop. The cycles are measured on ``irq``,
+       which follows IRQ_STATUS one core cycle later.
    * - merge
      - The A, B, B, A, A case and random nested shapes, against the model, and
        merges among labels of 128 and above. Then two frames whose short lines (1 to
@@ -1262,8 +1266,9 @@ bits.
        followed by the least ``cam_lval`` low time the camera may keep, with the
        records, ``RECORD_COUNT`` and ``DROP_COUNT`` checked against the model.
    * - grow
-     - Defects growing over many lines, and label exhaustion at exactly 256 open
-       defects, with the run that finds no label dropped.
+     - Defects growing over many lines, and 149 merges in one run. Label exhaustion
+       at exactly 256 open defects, with the runs that find no label dropped, is in
+       the closure run.
    * - delays
      - Plane delays and thresholds written in mid-line, acting only from the next
        frame.
@@ -1323,8 +1328,8 @@ database, from ``make signoff``. Every check the project writes is seen to fail 
 a bad input, and a check that cannot run counts as failed.
 
 Some outcomes are out of the testbench's reach and are listed as pending with the
-bench: requests that meet in one core cycle (the meeting rules of the interface
-specification), unknown outputs after reset (the bench is two-state), a dropped run
+bench: a LINE_CYCLES write meeting a line end and a setting write meeting SOF (the
+meeting rules of the interface specification), unknown outputs after reset (the bench is two-state), a dropped run
 longer than 895 pixels (which no input at the ports can produce), and the parts of the
 test-mode reset bypass that no port shows.
 The results of the runs are kept with the design review.

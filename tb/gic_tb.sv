@@ -899,6 +899,235 @@ module gic_tb;
     // runs dropped between runs that continue, every label in use
     run_case("interleave", 1'b1);
     expect_register(REG_IRQ_STATUS, IRQ_DROP, "interleave");
+
+    // W1C and DROP_COUNT writes meeting a drop, from rst_n each time. SPI frames start at
+    // a fixed point of the core_clk cycle, with no random delay, so that every trial
+    // repeats the first.
+    spi_phase_random = 1'b0;
+    test_meeting_rules();
+    spi_phase_random = 1'b1;
+  endtask
+
+  // Requests that meet a drop in one core cycle
+
+  // Core edges, counted for placing an SPI write on an exact cycle
+  longint  core_edges = 0;
+  longint  trial_origin = 0;
+  realtime cam_rise_time = 0.0;
+  longint  camera_phase = -1;
+
+  always @(posedge core_clk)
+    core_edges++;
+
+  always @(posedge cam_clk)
+    cam_rise_time = $realtime;
+
+  // irq changes, as the core edge after the trial's reference edge on which each took place
+  bit   irq_log_on = 1'b0;
+  logic irq_before = 1'b0;
+  int   irq_changes [$];
+
+  always @(negedge core_clk) begin
+    if (irq_log_on && irq !== irq_before)
+      irq_changes.push_back(int'(core_edges - trial_origin));
+    irq_before = irq;
+  end
+
+  // A drop's core cycle depends on where the camera FIFO's crossing falls, so every trial
+  // starts on a core_clk edge at which cam_clk has the phase that it had at the first one.
+  // With periods of 8.696 and 10 ns that phase comes back every 1,250 core cycles.
+  task automatic wait_camera_phase();
+    longint phase;
+    for (int waited = 0; waited < 4000; waited++) begin
+      @(negedge core_clk);
+      phase = (longint'($realtime * 1000.0) - longint'(cam_rise_time * 1000.0)) % longint'(cam_period * 1000.0);
+      if (camera_phase < 0)
+        camera_phase = phase;
+      if (phase == camera_phase) begin
+        trial_origin = core_edges;
+        return;
+      end
+    end
+    fail("no core_clk edge within 4,000 repeats the cam_clk phase of the first drop trial");
+    trial_origin = core_edges;
+  endtask
+
+  // Writes start half a core cycle after the edge, which puts their 24th SPI edge about
+  // 5 ns after a core_clk edge
+  task automatic wait_core_edge(input int target);
+    if (core_edges - trial_origin >= target)
+      fail($sformatf("write for core edge %0d placed too late, at edge %0d", target, core_edges - trial_origin));
+    while (core_edges - trial_origin < target)
+      @(negedge core_clk);
+  endtask
+
+  function automatic string edge_list(input int edges [$]);
+    string text;
+    if (edges.size() == 0)
+      return "none";
+    text = $sformatf("%0d", edges[0]);
+    for (int k = 1; k < edges.size(); k++)
+      text = {text, $sformatf(", %0d", edges[k])};
+    return text;
+  endfunction
+
+  // Keeps the first dots of the closure case's drop line and turns the others to
+  // background, so that a trial has as many drops as dots
+  localparam int DROP_LINE = 4;
+
+  task automatic keep_drop_dots(input int count);
+    int kept;
+    kept = 0;
+    for (int column = 0; column < LINE_WIDTH; column++) begin
+      if (case_pixels[DROP_LINE * LINE_WIDTH + column] != BACKGROUND) begin
+        if (kept < count)
+          kept++;
+        else
+          case_pixels[DROP_LINE * LINE_WIDTH + column] = BACKGROUND;
+      end
+    end
+    if (kept != count)
+      fail($sformatf("closure case: %0d dots on line %0d, %0d wanted", kept, DROP_LINE, count));
+  endtask
+
+  // One reproduction of the drop scene from rst_n, with one SPI write started on a given
+  // core edge after the reference edge, or none when the edge is negative
+  task automatic drop_trial(input int write_edge, input logic [6:0] address, input logic [15:0] data,
+                            output logic [15:0] status, output logic [15:0] drops);
+    logic [15:0] unused;
+    wait_camera_phase();
+    pulse_rst_n(5.0 * core_period);
+    settle_after_reset();
+    @(negedge core_clk);
+    irq_changes.delete();
+    irq_log_on = 1'b1;
+    spi_write(REG_IRQ_ENABLE, IRQ_DROP);
+    apply_first_group();
+    start_frame(DROP_LINE + 3, 0, 1'b0);
+    if (write_edge >= 0) begin
+      wait_core_edge(write_edge);
+      spi_frame(1'b0, address, data, 24, spi_half, unused);
+    end
+    wait (!camera_busy);
+    repeat (20) @(posedge core_clk);
+    irq_log_on = 1'b0;
+    spi_read(REG_IRQ_STATUS, status);
+    spi_read(REG_DROP_COUNT, drops);
+  endtask
+
+  // Core cycles from the start of a write frame to the edge on which it acts, seen on irq
+  task automatic write_latency(input logic [6:0] address, input logic [15:0] data, output int latency);
+    real last_edge;
+    @(negedge core_clk);
+    trial_origin = core_edges;
+    irq_changes.delete();
+    irq_log_on = 1'b1;
+    spi_write(address, data);
+    repeat (8) @(negedge core_clk);
+    irq_log_on = 1'b0;
+    latency = -1;
+    if (irq_changes.size() != 1)
+      fail($sformatf("write of 0x%04h to register 0x%02h: irq changed on edges %s, once expected", data, address,
+                     edge_list(irq_changes)));
+    else
+      latency = irq_changes[0] - 1;
+
+    // five core cycles from the 24th edge at most
+    last_edge = core_period / 2.0 + spi_half * 47.0;
+    if (latency * core_period > last_edge + 5.0 * core_period)
+      fail($sformatf("write of 0x%04h to register 0x%02h acted %0.1f core cycles after its 24th edge", data, address,
+                     (latency * core_period - last_edge) / core_period));
+  endtask
+
+  task automatic expect_irq_changes(input int wanted [$], input string what);
+    if (edge_list(irq_changes) != edge_list(wanted))
+      fail($sformatf("%s: irq changed on core edges %s, expected %s", what, edge_list(irq_changes),
+                     edge_list(wanted)));
+  endtask
+
+  task automatic test_meeting_rules();
+    int          first_drop;
+    int          second_drop;
+    int          latency;
+    int          other_latency;
+    logic [15:0] status;
+    logic [15:0] drops;
+    string       what;
+
+    load_case("closure");
+    keep_drop_dots(2);
+
+    // two drops, the first seen as irq rising
+    drop_trial(-1, REG_IRQ_STATUS, 16'h0000, status, drops);
+    first_drop = -1;
+    if (irq_changes.size() != 1)
+      fail($sformatf("drop scene: irq changed on core edges %s, rising once expected", edge_list(irq_changes)));
+    else
+      first_drop = irq_changes[0] - 1;
+    if (status != IRQ_DROP || drops != 16'd2)
+      fail($sformatf("drop scene: IRQ_STATUS 0x%04h and DROP_COUNT %0d, expected 0x0001 and 2", status, drops));
+
+    // write latency, measured on IRQ_ENABLE and on a W1C, which must agree
+    write_latency(REG_IRQ_ENABLE, 16'h0000, latency);
+    write_latency(REG_IRQ_ENABLE, IRQ_DROP, other_latency);
+    if (other_latency != latency)
+      fail($sformatf("IRQ_ENABLE writes acted %0d and %0d core cycles after the frame started", latency,
+                     other_latency));
+    write_latency(REG_IRQ_STATUS, IRQ_DROP, other_latency);
+    if (other_latency != latency)
+      fail($sformatf("a W1C acted %0d core cycles after the frame started, an IRQ_ENABLE write %0d", other_latency,
+                     latency));
+    note($sformatf("first drop on core edge %0d of the trial, writes act %0d core cycles after their frame starts",
+                   first_drop, latency));
+    if (first_drop < 0 || latency < 0)
+      return;
+
+    // second drop, seen behind a W1C one cycle after the first
+    drop_trial(first_drop + 1 - latency, REG_IRQ_STATUS, IRQ_DROP, status, drops);
+    second_drop = -1;
+    if (irq_changes.size() != 3 || irq_changes[0] != first_drop + 1 || irq_changes[1] != first_drop + 2)
+      fail($sformatf("W1C one cycle after the first drop: irq changed on core edges %s, expected %0d, %0d and one more",
+                     edge_list(irq_changes), first_drop + 1, first_drop + 2));
+    else
+      second_drop = irq_changes[2] - 1;
+    if (second_drop < 0)
+      return;
+    note($sformatf("second drop on core edge %0d", second_drop));
+
+    // W1C of DROP one cycle before the second drop, in the same cycle and one cycle after.
+    // The first drop has set the bit already, so irq shows a clear before the set as a
+    // one-cycle dip and a clear after it as a fall.
+    for (int offset = -1; offset <= 1; offset++) begin
+      int wanted [$];
+      what = $sformatf("W1C of IRQ_STATUS.DROP %0d core cycles from the drop that sets it", offset);
+      drop_trial(second_drop + offset - latency, REG_IRQ_STATUS, IRQ_DROP, status, drops);
+      wanted = '{first_drop + 1};
+      if (offset < 0)
+        wanted = '{first_drop + 1, second_drop, second_drop + 1};
+      if (offset > 0)
+        wanted = '{first_drop + 1, second_drop + 2};
+      note($sformatf("%s: irq changed on core edges %s, then IRQ_STATUS 0x%04h", what, edge_list(irq_changes), status));
+      expect_irq_changes(wanted, what);
+      if (status != (offset > 0 ? 16'h0000 : IRQ_DROP) || drops != 16'd2)
+        fail($sformatf("%s: IRQ_STATUS 0x%04h and DROP_COUNT %0d afterwards", what, status, drops));
+    end
+
+    // DROP_COUNT written around a lone drop. The write is placed with the latency that irq
+    // showed for the two IRQ registers, which holds only if every register takes its write
+    // in the same cycle.
+    keep_drop_dots(1);
+    for (int offset = -1; offset <= 1; offset++) begin
+      int wanted [$];
+      what = $sformatf("write to DROP_COUNT %0d core cycles from a drop", offset);
+      drop_trial(first_drop + offset - latency, REG_DROP_COUNT, 16'hFFFF, status, drops);
+      wanted = '{first_drop + 1};
+      note($sformatf("%s: irq changed on core edges %s, then IRQ_STATUS 0x%04h, DROP_COUNT %0d", what,
+                     edge_list(irq_changes), status, drops));
+      expect_irq_changes(wanted, what);
+      if (status != IRQ_DROP || drops != (offset < 0 ? 16'd1 : 16'd0))
+        fail($sformatf("%s: IRQ_STATUS 0x%04h and DROP_COUNT %0d afterwards, expected 0x0001 and %0d", what, status,
+                       drops, offset < 0 ? 1 : 0));
+    end
   endtask
 
   // Junk pixels beyond 1,024 on two lines must be dropped
@@ -1494,6 +1723,7 @@ module gic_tb;
     case (test_name)
       "workload":   timeout_us = 1500.0;
       "overdrive":  timeout_us = 1500.0;
+      "closure":    timeout_us = 2500.0;
       "merge":      timeout_us = 2500.0;
       "spi":        timeout_us = 3000.0;
       "resets":     timeout_us = 6000.0;
