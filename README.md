@@ -132,8 +132,8 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit 0317cb2 with an empty HOME it passed in 1,287 s: sources 452 s, flow 764 s,
-early 61 s, floorplan check 10 s.
+commit fabb2d1 with an empty HOME it passed in 1,264 s: sources 442 s, flow 766 s,
+early 47 s, floorplan check 9 s.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
