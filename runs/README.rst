@@ -208,6 +208,16 @@ Overflow is the global router's total after its last round.
      - 1.670 (final, sign-off)
      - 97,181 (final, own utilization check)
      - `020_rebuild.rst`_
+   * - 021
+     - full rebuild of commit fabb2d1 (new bench checks) to GDS, make signoff and make handoff
+     - +0.063 at sign-off, as run 020
+     - 0 at sign-off
+     - met in every mode and corner at sign-off (+0.086)
+     - 0
+     - sign-off's main and density decks clean
+     - 1.670 (final, sign-off)
+     - 97,181 (final, own utilization check)
+     - `021_rebuild.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst
 .. _003_mutants.rst: 003_mutants.rst
@@ -223,3 +233,4 @@ Overflow is the global router's total after its last round.
 .. _018_eco_estimates.rst: 018_eco_estimates.rst
 .. _019_final_sizing.rst: 019_final_sizing.rst
 .. _020_rebuild.rst: 020_rebuild.rst
+.. _021_rebuild.rst: 021_rebuild.rst

@@ -1,0 +1,30 @@
+Run 021: full rebuild with the new bench
+========================================
+
+``make signoff RECORD=1 THREADS=8`` and then ``make handoff`` on a clean checkout of
+commit fabb2d1, which adds the short-line case and the meeting-rule trials to the bench.
+The RTL and the flow are those of run 020, and the final DEF is byte for byte that of
+run 020. runs/signoff.csv came out unchanged.
+
+The build to GDS took 2 hours 50 minutes at 8 threads, sign-off and the own checks
+another 52 minutes, and the hand-off views 3 minutes.
+
+.. code-block:: text
+
+   sign-off of fabb2d1:
+     signoff          OPEN   2086 s
+     check-floorplan  PASS      9 s
+     check-scan       PASS     94 s
+     check-bist       PASS    103 s
+     check-four-state PASS    165 s
+     check-em         PASS     52 s
+     check-trunk      PASS     47 s
+     check-utilization PASS      4 s
+     check-layers     PASS      8 s
+   SIGNOFF OPEN gic (not signed off): 28 passed; open: routing
+
+Setup is +0.063 ns and hold +0.086 ns at sign-off, power 155.09 mW, as in run 020.
+The bench, coverage, mutants and gate-level simulation passed with the new checks, and
+the mutant survivors are the five listed for run 020. The three timing models were
+written without OpenSTA warning 1212. Routing stays open on its 'tool:' row, the 62
+bond-pad ports on TopMetal2.

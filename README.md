@@ -39,9 +39,11 @@ stage's extracted wires scaled as sign-off scales them (capacitance times 1.12 s
 0.88 fast), with placement estimates for the nets that they change, and the
 functional ECO gives register clock pins on long tree nets a buffer of their own.
 
-Run 020 (runs/020_rebuild.rst) is the latest pass: `make signoff RECORD=1` on a
-clean checkout of commit 528b716, every stage built again from synthesis on a fresh
-machine in 4 hours 22 minutes. It gave every figure of run 019 again. Sign-off ended
+Run 021 (runs/021_rebuild.rst) is the latest pass: `make signoff RECORD=1` and `make
+handoff` on a clean checkout of commit fabb2d1, whose bench adds short lines through
+defects and the W1C and DROP_COUNT meeting rules. Every stage was built again from
+synthesis in 3 hours 42 minutes, to the same final DEF and figures as run 020 (on
+commit 528b716) and run 019. Sign-off ended
 SIGNOFF OPEN with 28 checks passed. Setup is met at every corner (+0.063 ns at the
 slow corner, the label-list write) and hold in every mode and corner (+0.086 ns at
 worst). What stays open is the 'tool:' row of routing, which counts the 62 bond-pad
@@ -58,9 +60,9 @@ the power-on reset, which commit 0bf94aa corrected.
 
 ## Targets and results
 
-All figures come from run 020, the full rebuild with its sign-off run (`make signoff
-RECORD=1` on a clean checkout of commit 528b716), unless the row says otherwise. They
-equal run 019's. The run records are in runs/, and the sign-off figures in
+All figures come from run 021, the full rebuild with its sign-off run (`make signoff
+RECORD=1` on a clean checkout of commit fabb2d1), unless the row says otherwise. They
+equal those of runs 019 and 020. The run records are in runs/, and the sign-off figures in
 runs/signoff.csv.
 
 | target | requirement | measured | status |
@@ -133,7 +135,7 @@ the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
 commit fabb2d1 with an empty HOME it passed in 1,264 s: sources 442 s, flow 766 s,
-early 47 s, floorplan check 9 s.
+early 47 s, floorplan check 9 s. The commits after fabb2d1 change only documents.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
