@@ -27,4 +27,5 @@ Setup is +0.063 ns and hold +0.086 ns at sign-off, power 155.09 mW, as in run 02
 The bench, coverage, mutants and gate-level simulation passed with the new checks, and
 the mutant survivors are the five listed for run 020. The three timing models were
 written without OpenSTA warning 1212. Routing stays open on its 'tool:' row, the 62
-bond-pad ports on TopMetal2.
+bond-pad ports on TopMetal2. A later `signoff run --only routing` on
+this build's final database (295 s, signoff 1.6d) counted the same 62 ports.
