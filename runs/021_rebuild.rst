@@ -28,4 +28,5 @@ The bench, coverage, mutants and gate-level simulation passed with the new check
 the mutant survivors are the five listed for run 020. The three timing models were
 written without OpenSTA warning 1212. Routing stays open on its 'tool:' row, the 62
 bond-pad ports on TopMetal2. A later `signoff run --only routing` on
-this build's final database (295 s, signoff 1.6d) counted the same 62 ports.
+this build's final database (295 s, signoff 1.6d) counted the same 62 ports, and
+a second one (353 s, signoff 1.6d, 5 of 6 items passed) counted them again.
