@@ -29,4 +29,5 @@ the mutant survivors are the five listed for run 020. The three timing models we
 written without OpenSTA warning 1212. Routing stays open on its 'tool:' row, the 62
 bond-pad ports on TopMetal2. A later `signoff run --only routing` on
 this build's final database (295 s, signoff 1.6d) counted the same 62 ports, and
-a second one (353 s, signoff 1.6d, 5 of 6 items passed) counted them again.
+a second one (353 s, signoff 1.6d, 5 of 6 items passed) counted them again, as did
+a third (346 s, signoff 1.6d, 5 of 6 items passed).
