@@ -30,5 +30,6 @@ written without OpenSTA warning 1212. Routing stays open on its 'tool:' row, the
 bond-pad ports on TopMetal2. A later `signoff run --only routing` on
 this build's final database (295 s, signoff 1.6d) counted the same 62 ports, and
 a second one (353 s, signoff 1.6d, 5 of 6 items passed) counted them again, as did
-a third (346 s, signoff 1.6d, 5 of 6 items passed) and a fourth (341 s,
-signoff 1.6d, 5 of 6 items passed).
+a third (346 s, signoff 1.6d, 5 of 6 items passed), a fourth (341 s,
+signoff 1.6d, 5 of 6 items passed) and a fifth (321 s, signoff 1.6d, 5 of 6 items
+passed).

@@ -47,7 +47,9 @@ commit 528b716) and run 019. Sign-off ended
 SIGNOFF OPEN with 28 checks passed. Setup is met at every corner (+0.063 ns at the
 slow corner, the label-list write) and hold in every mode and corner (+0.086 ns at
 worst). What stays open is the 'tool:' row of routing, which counts the 62 bond-pad
-ports on TopMetal2 as nets above Metal5 (`make check-layers` stands in and passes).
+ports on TopMetal2 as nets above Metal5, as its help says ports count too, while the
+requirements limit only signal routing to Metal1 to Metal5 (`make check-layers` stands
+in and passes).
 All own checks passed, and `make handoff` wrote the hand-off views from the build.
 
 Run 019 (runs/019_final_sizing.rst), on commit 2653255 from run 018's stages up to
