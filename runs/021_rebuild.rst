@@ -32,5 +32,6 @@ this build's final database (295 s, signoff 1.6d) counted the same 62 ports, and
 a second one (353 s, signoff 1.6d, 5 of 6 items passed) counted them again, as did
 a third (346 s, signoff 1.6d, 5 of 6 items passed), a fourth (341 s,
 signoff 1.6d, 5 of 6 items passed), a fifth (321 s, signoff 1.6d, 5 of 6 items
-passed), a sixth (279 s, signoff 1.6d, 5 of 6 items passed) and a seventh
-(297 s, signoff 1.6d, 5 of 6 items passed).
+passed), a sixth (279 s, signoff 1.6d, 5 of 6 items passed), a seventh
+(297 s, signoff 1.6d, 5 of 6 items passed) and an eighth (321 s, signoff 1.6d,
+5 of 6 items passed).
