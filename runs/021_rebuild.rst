@@ -33,5 +33,5 @@ a second one (353 s, signoff 1.6d, 5 of 6 items passed) counted them again, as d
 a third (346 s, signoff 1.6d, 5 of 6 items passed), a fourth (341 s,
 signoff 1.6d, 5 of 6 items passed), a fifth (321 s, signoff 1.6d, 5 of 6 items
 passed), a sixth (279 s, signoff 1.6d, 5 of 6 items passed), a seventh
-(297 s, signoff 1.6d, 5 of 6 items passed) and an eighth (321 s, signoff 1.6d,
-5 of 6 items passed).
+(297 s, signoff 1.6d, 5 of 6 items passed), an eighth (321 s, signoff 1.6d,
+5 of 6 items passed) and a ninth (289 s, signoff 1.6d, 5 of 6 items passed).
