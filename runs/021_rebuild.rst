@@ -34,5 +34,6 @@ a third (346 s, signoff 1.6d, 5 of 6 items passed), a fourth (341 s,
 signoff 1.6d, 5 of 6 items passed), a fifth (321 s, signoff 1.6d, 5 of 6 items
 passed), a sixth (279 s, signoff 1.6d, 5 of 6 items passed), a seventh
 (297 s, signoff 1.6d, 5 of 6 items passed), an eighth (321 s, signoff 1.6d,
-5 of 6 items passed), a ninth (289 s, signoff 1.6d, 5 of 6 items passed)
-and a tenth (267 s, signoff 1.6d, 5 of 6 items passed).
+5 of 6 items passed), a ninth (289 s, signoff 1.6d, 5 of 6 items passed),
+a tenth (267 s, signoff 1.6d, 5 of 6 items passed) and an eleventh (280 s,
+signoff 1.6d, 5 of 6 items passed).
