@@ -136,8 +136,8 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit 2de6414 with an empty HOME it passed in 1,293 s: sources 438 s, flow 787 s,
-early 56 s, floorplan check 12 s. The commits after fabb2d1 change only documents and
+commit 58685ae with an empty HOME it passed in 1,093 s: sources 393 s, flow 650 s,
+early 42 s, floorplan check 8 s. The commits after fabb2d1 change only documents and
 the pending list.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
