@@ -136,8 +136,8 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit 58685ae with an empty HOME it passed in 1,093 s: sources 393 s, flow 650 s,
-early 42 s, floorplan check 8 s. The commits after fabb2d1 change only documents and
+commit e5c3559 with an empty HOME it passed in 1,097 s: sources 389 s, flow 650 s,
+early 48 s, floorplan check 10 s. The commits after fabb2d1 change only documents and
 the pending list.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
