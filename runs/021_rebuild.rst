@@ -39,5 +39,6 @@ a tenth (267 s, signoff 1.6d, 5 of 6 items passed), an eleventh (280 s,
 signoff 1.6d, 5 of 6 items passed), a twelfth (242 s, signoff 1.6d, 5 of 6
 items passed), a thirteenth (251 s, signoff 1.6d, 5 of 6 items passed),
 a fourteenth (275 s, signoff 1.6d, 5 of 6 items passed), a fifteenth
-(268 s, signoff 1.6d, 5 of 6 items passed) and a sixteenth (310 s,
-signoff 1.6d, 5 of 6 items passed).
+(268 s, signoff 1.6d, 5 of 6 items passed), a sixteenth (310 s,
+signoff 1.6d, 5 of 6 items passed) and a seventeenth (245 s, signoff
+1.6d, 5 of 6 items passed).
