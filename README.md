@@ -136,8 +136,8 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit eaac699 with an empty HOME it passed in 1,188 s: sources 427 s, flow 708 s,
-early 44 s, floorplan check 10 s. The commits after fabb2d1 change only documents and
+commit 1ca1f85 with an empty HOME it passed in 1,180 s: sources 406 s, flow 702 s,
+early 61 s, floorplan check 11 s. The commits after fabb2d1 change only documents and
 the pending list.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
