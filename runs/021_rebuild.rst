@@ -41,5 +41,6 @@ items passed), a thirteenth (251 s, signoff 1.6d, 5 of 6 items passed),
 a fourteenth (275 s, signoff 1.6d, 5 of 6 items passed), a fifteenth
 (268 s, signoff 1.6d, 5 of 6 items passed), a sixteenth (310 s,
 signoff 1.6d, 5 of 6 items passed), a seventeenth (245 s, signoff
-1.6d, 5 of 6 items passed) and an eighteenth (262 s, signoff 1.6d, 5 of 6
-items passed).
+1.6d, 5 of 6 items passed), an eighteenth (262 s, signoff 1.6d, 5 of 6
+items passed) and a nineteenth (263 s, signoff 1.6d, 5 of 6 items
+passed).
