@@ -42,5 +42,5 @@ a fourteenth (275 s, signoff 1.6d, 5 of 6 items passed), a fifteenth
 (268 s, signoff 1.6d, 5 of 6 items passed), a sixteenth (310 s,
 signoff 1.6d, 5 of 6 items passed), a seventeenth (245 s, signoff
 1.6d, 5 of 6 items passed), an eighteenth (262 s, signoff 1.6d, 5 of 6
-items passed) and a nineteenth (263 s, signoff 1.6d, 5 of 6 items
-passed).
+items passed), a nineteenth (263 s, signoff 1.6d, 5 of 6 items
+passed) and a twentieth (279 s, signoff 1.6d, 5 of 6 items passed).
