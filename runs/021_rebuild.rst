@@ -43,5 +43,6 @@ a fourteenth (275 s, signoff 1.6d, 5 of 6 items passed), a fifteenth
 signoff 1.6d, 5 of 6 items passed), a seventeenth (245 s, signoff
 1.6d, 5 of 6 items passed), an eighteenth (262 s, signoff 1.6d, 5 of 6
 items passed), a nineteenth (263 s, signoff 1.6d, 5 of 6 items
-passed), a twentieth (279 s, signoff 1.6d, 5 of 6 items passed) and a
-twenty-first (266 s, signoff 1.6d, 5 of 6 items passed).
+passed), a twentieth (279 s, signoff 1.6d, 5 of 6 items passed), a
+twenty-first (266 s, signoff 1.6d, 5 of 6 items passed) and a
+twenty-second (267 s, signoff 1.6d, 5 of 6 items passed).
