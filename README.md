@@ -136,7 +136,7 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit ec1c81a with an empty HOME it passed in 1,152 s: sources 446 s, flow 649 s,
+commit fd36fa7 with an empty HOME it passed in 1,129 s: sources 395 s, flow 677 s,
 early 48 s, floorplan check 9 s. The commits after fabb2d1 change only documents and
 the pending list.
 
