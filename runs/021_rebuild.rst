@@ -44,5 +44,6 @@ signoff 1.6d, 5 of 6 items passed), a seventeenth (245 s, signoff
 1.6d, 5 of 6 items passed), an eighteenth (262 s, signoff 1.6d, 5 of 6
 items passed), a nineteenth (263 s, signoff 1.6d, 5 of 6 items
 passed), a twentieth (279 s, signoff 1.6d, 5 of 6 items passed), a
-twenty-first (266 s, signoff 1.6d, 5 of 6 items passed) and a
-twenty-second (267 s, signoff 1.6d, 5 of 6 items passed).
+twenty-first (266 s, signoff 1.6d, 5 of 6 items passed), a
+twenty-second (267 s, signoff 1.6d, 5 of 6 items passed) and a
+twenty-third (292 s, signoff 1.6d, 5 of 6 items passed).
