@@ -46,5 +46,6 @@ items passed), a nineteenth (263 s, signoff 1.6d, 5 of 6 items
 passed), a twentieth (279 s, signoff 1.6d, 5 of 6 items passed), a
 twenty-first (266 s, signoff 1.6d, 5 of 6 items passed), a
 twenty-second (267 s, signoff 1.6d, 5 of 6 items passed), a
-twenty-third (292 s, signoff 1.6d, 5 of 6 items passed) and a
-twenty-fourth (285 s, signoff 1.6d, 5 of 6 items passed).
+twenty-third (292 s, signoff 1.6d, 5 of 6 items passed), a
+twenty-fourth (285 s, signoff 1.6d, 5 of 6 items passed) and a
+twenty-fifth (284 s, signoff 1.6d, 5 of 6 items passed).
