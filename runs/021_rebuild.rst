@@ -47,5 +47,6 @@ passed), a twentieth (279 s, signoff 1.6d, 5 of 6 items passed), a
 twenty-first (266 s, signoff 1.6d, 5 of 6 items passed), a
 twenty-second (267 s, signoff 1.6d, 5 of 6 items passed), a
 twenty-third (292 s, signoff 1.6d, 5 of 6 items passed), a
-twenty-fourth (285 s, signoff 1.6d, 5 of 6 items passed) and a
-twenty-fifth (284 s, signoff 1.6d, 5 of 6 items passed).
+twenty-fourth (285 s, signoff 1.6d, 5 of 6 items passed), a
+twenty-fifth (284 s, signoff 1.6d, 5 of 6 items passed) and a
+twenty-sixth (287 s, signoff 1.6d, 5 of 6 items passed).
