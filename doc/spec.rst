@@ -1210,8 +1210,11 @@ parasitics. There are no block boundaries and no budgets between levels to keep.
 exceptions are the record outputs' multicycle hold, the case analysis of each mode,
 and the clock-domain crossings. Each crossing keeps a maximum delay with the hold
 check removed: Gray-coded pointer bits and toggles into a synchronizer at 8.0 ns, less
-than the faster clock's period so that one pointer step lands before the next, and the
-held SPI words at 40 ns, one ``spi_sclk`` period, since they stay still for at least 24.
+than the faster clock's period so that one pointer step lands before the next; the SPI
+write address and data, which change with their toggle, at the same 8.0 ns, since the
+register bank takes them two core periods after the toggle's first synchronizer stage;
+and the SPI read word at 40 ns, one ``spi_sclk`` period, since it loads one core cycle
+before the acknowledge, which crosses two ``spi_sclk`` stages before edge 16 takes it.
 Each exception has its written reason in the constraints.
 
 Verification

@@ -1,9 +1,10 @@
 // Register bank on core_clk behind the SPI request handshakes.
-// A write arrives as a toggle with address and data held stable in the SPI
-// domain, a read as a request level that is answered with the data register
-// and an acknowledge. A hardware set in the cycle of a W1C clear leaves the bit
-// set, and a write-clear of DROP_COUNT or LINE_CYCLES in the cycle of an update
-// leaves 0. While the BIST runs, CTRL writes are dropped whole.
+// A write arrives as a toggle with address and data that change with it and
+// then hold in the SPI domain, a read as a request level that is answered
+// with the data register and an acknowledge. A hardware set in the cycle of a
+// W1C clear leaves the bit set, and a write-clear of DROP_COUNT or
+// LINE_CYCLES in the cycle of an update leaves 0. While the BIST runs, CTRL
+// writes are dropped whole.
 module gic_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -139,8 +140,10 @@ module gic_regs (
     end
   end
 
-  // The SPI address and data are stable from before the request edge until the
-  // next frame's 24th edge, so they are used here without further capture.
+  // The SPI address and data change on the spi_sclk edge that flips the toggle
+  // and then hold until the next write frame's 24th edge. They are used here
+  // without further capture, two core cycles after the toggle's first
+  // synchronizer stage, so their paths are bounded like the toggle's.
   assign wr_strobe = wr_sync ^ wr_seen_q;
   assign rd_strobe = rd_sync & ~rd_seen_q;
 

@@ -67,8 +67,11 @@ set_output_delay -clock rec_clk -min 0.0 $record_outputs
 set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to $record_outputs
 
 # SPI, mode 0, at the pins
-set_input_delay -clock spi_sclk -max 16.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# The master changes spi_mosi and spi_cs_n 0 to 16 ns after a falling edge of
+# spi_sclk, and the chip samples them on the next rising edge, which leaves
+# 4 ns at the pins.
+set_input_delay -clock spi_sclk -clock_fall -max 16.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_sclk -max 18.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
@@ -103,8 +106,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cam_clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 
-# The SPI write address and data, and the read data returned to the SPI side,
-# stay still for at least 24 spi_sclk edges around their request, so they are
-# bounded to one spi_sclk period.
-set held_spi_words [get_cells {u_core.u_spi_slave.wr_addr_q* u_core.u_spi_slave.wr_data_q* u_core.u_regs.rd_data_q*}]
-set_max_delay 40.0 -ignore_clock_latency -from $held_spi_words
+# The SPI write address and data load on the spi_sclk edge that flips the
+# write toggle, so they change together with it. The register bank takes them
+# two core_clk edges after the edge on which the toggle's first synchronizer
+# flip-flop catches it, so at least two core periods (17.39 ns) after the
+# spi_sclk edge that launched them. They are bounded like the toggle to
+# 8.0 ns.
+set spi_write_words [get_cells {u_core.u_spi_slave.wr_addr_q* u_core.u_spi_slave.wr_data_q*}]
+set_max_delay 8.0 -ignore_clock_latency -from $spi_write_words
+
+# The read data returned to the SPI side loads one core cycle before the
+# acknowledge leaves the core, and the acknowledge crosses two spi_sclk
+# flip-flops before edge 16 takes the word. The word then holds until the
+# next read's request, so it is bounded to one spi_sclk period.
+set spi_read_word [get_cells {u_core.u_regs.rd_data_q*}]
+set_max_delay 40.0 -ignore_clock_latency -from $spi_read_word
