@@ -550,7 +550,8 @@ The clocks:
      -
    * - ``cam_clk``
      - 10.0 ns
-     - asynchronous to ``core_clk``
+     - asynchronous to ``core_clk``. May stop between frames, at least four cycles
+       after ``cam_fval`` falls, or while CTRL.CAM_RST is 1.
    * - ``spi_sclk``
      - 40 ns at least
      - idle low, runs only while ``spi_cs_n`` is low
@@ -563,9 +564,10 @@ Camera port
 
 A full line is ``cam_lval`` high for exactly 1,024 ``cam_clk`` cycles, with at least one
 low cycle between lines. ``cam_fval`` rises at least one cycle before the first
-``cam_lval`` of a frame and falls at least one cycle after the last. Every cycle with
-both high carries one column, the pixel of plane k on ``cam_d<k>``. A frame starts at a
-rising edge of ``cam_fval`` only if ``cam_fval`` has been sampled low at least once
+``cam_lval`` of a frame and falls at least one cycle after the last. From one rising
+edge of ``cam_fval`` to the next there are at least 20 ``cam_clk`` cycles. Every cycle
+with both high carries one column, the pixel of plane k on ``cam_d<k>``. A frame starts
+at a rising edge of ``cam_fval`` only if ``cam_fval`` has been sampled low at least once
 since the camera domain left reset, so a frame already running at reset release is
 skipped.
 A line shorter than 1,024 is completed with ``BG_LEVEL`` pixels, and pixels beyond
@@ -641,7 +643,8 @@ then 79:64, 63:48, 47:32, 31:16 and 15:0.
      - darkest
      - darkest in-focus intensity of the defect
 
-Processing line y is camera line y + 2 of the frame. Records of different defects
+Processing line y is centred on camera line y of the frame (y - d_k in plane k) and is
+produced while camera line y + 2 arrives. Records of different defects
 leave in any order, and one defect gives exactly one record unless it was split by a
 dropped run.
 
@@ -672,8 +675,10 @@ The miso row gives the value the master samples on each rising edge. Edges 9 to 
 turnaround, in which the request crosses to the core and the data comes back. The
 slave launches D15 on the rising edge 16 and each next bit on edges 17 to 31, and
 returns ``spi_miso`` to 0 on edge 32. A master that clocks a plain 32-bit mode 0
-transfer finds the register in the last 16 bits it receives. If the core has not
-answered by edge 16, which cannot happen while ``core_clk`` runs, the frame returns 0.
+transfer finds the register in the last 16 bits it receives. While ``core_clk`` runs,
+the core answers by edge 16. A read needs ``core_clk`` running. With it stopped, a frame
+returns 0, or the value of the last read if the clock stopped within three core cycles
+after that read's frame ended.
 
 .. list-table:: SPI timing at the pins
    :header-rows: 1
@@ -770,7 +775,8 @@ only, and neither CTRL reset changes the register file.
      - FRAME_COUNT
      - RO
      - 0x0000
-     - SOF markers accepted by the pipeline, wraps
+     - SOF markers that reached the segmenter, wraps. A marker still in the FIFO or
+       the pipeline when PIPE_RST is set, or arriving while it is 1, is not counted.
    * - 0x10
      - CORE_TH
      - RW
@@ -916,8 +922,13 @@ Meeting rules
    * - CAM_RST set while a record is on the port
      - The record and those queued are sent as normal.
    * - CAM_RST set in mid-frame
-     - The frame ends where it was cut. At the next frame's SOF the defects still open
-       are closed and sent with the rows seen so far.
+     - The frame ends where it was cut. Words still in the camera FIFO are lost, the
+       frame's EOF marker among them if it has not yet left the FIFO. The processing
+       line in progress ends at the last column taken before the cut, when the next
+       frame's SOF arrives, and is not completed to 1,024 columns. Runs that ended
+       before that column count. A run still open there is dropped without a table
+       update and is not counted in DROP_COUNT. At the next frame's SOF the defects
+       still open are closed and sent with the rows seen so far.
    * - A FIFO overflow and PIPE_RST
      - During PIPE_RST the FIFO is popped every core cycle, faster than the camera
        writes, so no overflow occurs. An overflow from before PIPE_RST still sets

@@ -246,7 +246,8 @@ Line timing
 The camera delivers a line as 1,024 pixel clocks and at least one blank clock, so
 10.25 us or 1,179 core cycles at 100 MHz. The core is held to 1,088 cycles per line,
 end-of-line work included, which leaves room for a camera up to 8% faster and makes
-the chip's own capacity measurable.
+the chip's own capacity measurable. The 8% is margin in the core's throughput. The
+camera port is specified and timed at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +276,9 @@ The workload run of the testbench reads 1,035 from ``LINE_CYCLES``
 ``LINE_CYCLES`` measures this in the line store, from the cycle the line's first pixel
 leaves the FIFO to the cycle the line store can take the next line's first pixel, less
 the cycles spent waiting on an empty FIFO. It keeps the largest value seen since it
-was last cleared. SOF and EOF markers take one cycle each, once per frame, between
-lines. Input lines 0 and 1 of a frame produce no processing line, but are counted.
+was last cleared. SOF and EOF markers take nine cycles each (the pop and eight idle
+cycles), once per frame, between lines. Input lines 0 and 1 of a frame produce no
+processing line, but are counted.
 
 End-of-line work
 ~~~~~~~~~~~~~~~~
@@ -622,9 +624,11 @@ Closure and grading
 
 Pending closures are served in the background, in cycles where the update queue
 leaves the read port free and the record FIFO has an entry not yet claimed. Labels are
-taken in round-robin order of label number, starting after the last label served, so
-no label waits behind more than 255 others. The entry is read, graded and pushed as a
-record, and the label is freed in the cycle of the push.
+taken lowest label number first. Records leave at most one per 14 core cycles, so
+while defects close faster than that, a defect with a high label waits until the
+closures slow down. How long a closed defect waits for its record is not bounded. The
+entry is read, graded and pushed as a record, and the label is freed in the cycle of
+the push.
 
 Grading uses the settings of the defect's own frame. The feature unit keeps two sets
 of grading settings (BG_LEVEL, CONTRAST_TH, RATIO_TH, SIZE_T1, SIZE_T2, SIZE_T3),
@@ -690,7 +694,8 @@ core synchronizes it, loads a held data register from the addressed register and
 raises an acknowledge, which the SPI side synchronizes and checks before it loads the
 shift register on edge 16. The eight turnaround clocks (320 ns) are far more than the
 six core cycles the core needs. The request clears when ``spi_cs_n`` rises and stays
-low for at least seven SPI clocks of the next frame, so the core always sees it fall.
+low for at least seven SPI clocks of the next frame, so while ``core_clk`` runs the
+core always sees it fall.
 
 Registers 0x10 to 0x1A are live values. Each unit that uses one keeps a shadow copy
 that loads when the SOF marker passes it, so a write acts from the next frame and
