@@ -16,7 +16,7 @@ SIGNOFF_OUT ?= build/signoff
 STAMP = scripts/stamp
 
 .PHONY: all synth floorplan scan pdn place cts shift_hold groute route eco shift_eco close final gds signoff handoff \
-	check-floorplan early picture clean openroad FORCE
+	check-floorplan early picture spi-paths clean openroad FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -193,6 +193,11 @@ $(BUILD)/final_%_slow.rpt: $(BUILD)/final.odb flow/report.tcl flow/sdc/%.sdc
 	MODE_SDC=flow/sdc/$*.sdc STAGE=final CORNER=slow $(OPENROAD) -log $@ flow/report.tcl
 $(BUILD)/final_%_fast.rpt: $(BUILD)/final.odb flow/report.tcl flow/sdc/%.sdc
 	MODE_SDC=flow/sdc/$*.sdc STAGE=final CORNER=fast $(OPENROAD) -log $@ flow/report.tcl
+
+# SPI input and write-word paths on the final database, for the run records
+spi-paths: $(foreach corner,slow fast,$(BUILD)/spi_paths_$(corner).rpt)
+$(BUILD)/spi_paths_%.rpt: $(BUILD)/final.odb scripts/spi_paths.tcl $(FLOW_SDC)
+	MODE_SDC=$(FLOW_SDC) CORNER=$* $(OPENROAD) -log $@ scripts/spi_paths.tcl
 
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.stamp
