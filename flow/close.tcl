@@ -48,51 +48,10 @@ global_route -start_incremental
 # whose estimates repair refuses (EST-0104), so the views are read again.
 read_routed_parasitics shift_eco
 
-# Macro outputs on long routed wires
-# repair_design buffers a net by its Steiner estimate, which falls short of
-# a routed wire with a detour. On run 022 the line-store output
-# ls3_hi.dout[11] ran 256 um from its pin to its register and read 69.6 fF
-# at sign-off's slow corner, over the macro pin's 64 fF, after this stage's
-# repair. Each macro output over its limit on the routed wires gets a
-# MACRO_OUT_BUFFER a quarter of the way from the pin to its loads, which
-# then drives every load. The check runs before repair, which puts
-# estimates on the nets that it touches.
-utl::teeStringBegin
-report_check_types -max_capacitance -violators -digits 3
-set text [utl::teeStringEnd]
-set units [$block getDbUnitsPerMicron]
-set macro_out_buffers 0
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL"} {
-    error "close: capacitance violator $name not found"
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {![[$inst getMaster] isBlock]} continue
-  set net [get_nets -of_objects $pin]
-  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x0 y0
-  set loads {}
-  set xs 0.0
-  set ys 0.0
-  foreach load [get_pins -of_objects $net] {
-    if {[get_property $load direction] ne "input"} continue
-    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
-    lassign [[$load_inst findITerm [get_property $load lib_pin_name]] getAvgXY] found x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-    lappend loads $load
-  }
-  if {![llength $loads]} continue
-  set x [expr {($x0 + 0.25 * ($xs / [llength $loads] - $x0)) / $units}]
-  set y [expr {($y0 + 0.25 * ($ys / [llength $loads] - $y0)) / $units}]
-  # insert_buffer appends a number to the name that it is given.
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(MACRO_OUT_BUFFER) -net $net \
-    -load_pins $loads -location [list $x $y] -buffer_name macro_out_buf]]
-  puts "macro output: $name over its limit, [$buffer getName] at $x $y drives [llength $loads] pins"
-  incr macro_out_buffers
-}
-puts "macro output: $macro_out_buffers buffers"
+# Macro outputs over their limit on the routed wires (eco_procs.tcl). The
+# check runs before repair, which puts estimates on the nets that it
+# touches.
+buffer_macro_outputs
 
 unset_case_analysis [get_ports test_mode]
 repair_electrical

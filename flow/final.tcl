@@ -57,6 +57,10 @@ global_route -start_incremental
 foreach name $weak {
   replace_cell [get_cells $name] $::env(FINAL_SIZE_BUFFER)
 }
+# Macro outputs over their limit on the closing stage's wires, with the
+# swapped buffers' pins, since the closing stage reroutes nets after its
+# own check (eco_procs.tcl).
+buffer_macro_outputs
 # The swap keeps every net's extracted wire in this session.
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

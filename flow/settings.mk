@@ -171,7 +171,7 @@ export CLOCK_PIN_SLEW_NS = 0.14
 export CLOCK_PIN_BUFFER = sg13g2_buf_8
 export CLOCK_PIN_GROUP_UM = 150
 # Macro outputs over their capacitance limit on the routed wires get a buffer
-# of this kind in the closing stage (close.tcl).
+# of this kind in the closing and final stages (eco_procs.tcl).
 export MACRO_OUT_BUFFER = sg13g2_buf_4
 # Final stage: buffers of these kinds on setup paths under the margin are
 # swapped for FINAL_SIZE_BUFFER on the closing stage's extracted wires.
