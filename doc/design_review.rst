@@ -43,12 +43,13 @@ Results so far
      - pass, at least 90% of lines and 90% of branches
    * - Mutants, whole design
      - ``signoff run --only mutants``
-     - pass. 26 of 30 caught, the bar is 26. The crowd case (merges at labels of 128
+     - pass. 26 of 30 caught in run 020's sign-off and 27 of 30 in run 022's, the bar
+       is 26. The crowd case (merges at labels of 128
        and above) and the interleave case (short runs dropped between kept runs)
        catch the two survivors that needed tests.
    * - Mutants, control logic
      - ``signoff run --only mutants``
-     - pass. 19 of 20 caught in run 020's sign-off, the bar is 14.
+     - pass. 19 of 20 caught in the sign-off of runs 020 and 022, the bar is 14.
    * - Synthesis at W = 3
      - the flow's synthesis, slow corner
      - about 126,000 cells with ABC's buffers, 12,545 flip-flops with the one-hot
@@ -89,14 +90,16 @@ Results so far
      - SIGNOFF OPEN on run 019's final database (29 checks passed) and on run 020, a
        full rebuild (28 passed, with the record check left out by ``RECORD=1``).
        Routing stays open on its pending 'tool:' row, which counts the bond-pad ports
-       on TopMetal2.
+       on TopMetal2. Run 022, with the SPI constraints corrected, failed electrical on
+       two line-store outputs over 64 fF, which the closing and final stages now
+       buffer.
 
 Mutant survivors
 ----------------
 
 Run 020's sign-off draw (the same draw as run 019's, on the same RTL) left four
 survivors of the 30 drawn over the whole design and one of the 20 drawn in control
-logic. Each was read in the RTL. None of them changes a port in a way that the
+logic. Run 022's draw caught mutant 1 and left the other four. Each was read in the RTL. None of them changes a port in a way that the
 specification forbids, so no test written from the specification can catch it, and
 the bench has none that does. The RTL stays as it is. They stand in signoff/pending
 under ``bench_mutant_survivors``.

@@ -218,6 +218,16 @@ Overflow is the global router's total after its last round.
      - 1.670 (final, sign-off)
      - 97,181 (final, own utilization check)
      - `021_rebuild.rst`_
+   * - 022
+     - full rebuild of commit 2668b8c (SPI inputs from the falling edge, write words at 8.0 ns) to GDS and make signoff
+     - +0.052 at sign-off
+     - 0 at sign-off
+     - met in every mode and corner at sign-off (+0.080)
+     - 0
+     - sign-off's main and density decks clean
+     - 1.670 (final, sign-off)
+     - 97,147 (final, own utilization check)
+     - `022_spi_constraints.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst
 .. _003_mutants.rst: 003_mutants.rst
@@ -234,3 +244,4 @@ Overflow is the global router's total after its last round.
 .. _019_final_sizing.rst: 019_final_sizing.rst
 .. _020_rebuild.rst: 020_rebuild.rst
 .. _021_rebuild.rst: 021_rebuild.rst
+.. _022_spi_constraints.rst: 022_spi_constraints.rst
