@@ -91,8 +91,8 @@ Results so far
        full rebuild (28 passed, with the record check left out by ``RECORD=1``).
        Routing stays open on its pending 'tool:' row, which counts the bond-pad ports
        on TopMetal2. Run 022, with the SPI constraints corrected, failed electrical on
-       two line-store outputs over 64 fF, which the closing and final stages now
-       buffer.
+       two line-store outputs over 64 fF. Run 023 buffers them in the closing and
+       final stages and ends SIGNOFF OPEN with 28 checks passed.
 
 Mutant survivors
 ----------------

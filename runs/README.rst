@@ -228,6 +228,16 @@ Overflow is the global router's total after its last round.
      - 1.670 (final, sign-off)
      - 97,147 (final, own utilization check)
      - `022_spi_constraints.rst`_
+   * - 023
+     - run 022's databases from the closing stage on, macro outputs buffered on their routed wires, make signoff
+     - +0.083 at sign-off
+     - 0 at sign-off
+     - met in every mode and corner at sign-off (+0.080)
+     - 0
+     - sign-off's main and density decks clean
+     - 1.670 (final, sign-off)
+     - 97,151 (final, own utilization check)
+     - `023_macro_outputs.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst
 .. _003_mutants.rst: 003_mutants.rst
@@ -245,3 +255,4 @@ Overflow is the global router's total after its last round.
 .. _020_rebuild.rst: 020_rebuild.rst
 .. _021_rebuild.rst: 021_rebuild.rst
 .. _022_spi_constraints.rst: 022_spi_constraints.rst
+.. _023_macro_outputs.rst: 023_macro_outputs.rst

@@ -39,25 +39,25 @@ stage's extracted wires scaled as sign-off scales them (capacitance times 1.12 s
 0.88 fast), with placement estimates for the nets that they change, and the
 functional ECO gives register clock pins on long tree nets a buffer of their own.
 
-Run 022 (runs/022_spi_constraints.rst) is the latest full pass: `make signoff
+Run 023 (runs/023_macro_outputs.rst) is the latest pass. It took run 022's databases
+up to the shift-mode ECO, ran the closing stage at commit 292e84d and the final stage,
+streaming and `make signoff RECORD=1` at commit 58180eb, which buffer macro outputs
+whose routed load exceeds the pin's limit. Sign-off ended SIGNOFF OPEN with 28 checks
+passed. Setup is met at every corner (+0.083 ns at the slow corner, the segmenter's
+current-line vector) and hold in every mode and corner (+0.080 ns at worst). The SPI
+inputs keep +2.94 ns (`spi_mosi`) and +1.56 ns (`spi_cs_n`) of their 4 ns at the slow
+corner. What stays open is the 'tool:' row of routing, which counts the 62 bond-pad
+ports on TopMetal2 as nets above Metal5, as its help says ports count too, while the
+requirements limit only signal routing to Metal1 to Metal5 (`make check-layers` stands
+in and passes). All own checks passed. A clean rebuild at 58180eb has not been run.
+
+Run 022 (runs/022_spi_constraints.rst) is the last full rebuild: `make signoff
 RECORD=1` on a clean checkout of commit 2668b8c, whose constraints time `spi_mosi`
 and `spi_cs_n` from the falling edge of `spi_sclk`, as the interface specifies, and
-bound the SPI write address and data to 8.0 ns. Every stage was built again from
-synthesis. Sign-off ended SIGNOFF FAIL with 27 checks passed. Setup is met at every
-corner (+0.052 ns at the slow corner, the segmenter's current-line vector) and hold in
-every mode and corner (+0.080 ns at worst). The SPI inputs keep +2.94 ns (`spi_mosi`)
-and +1.56 ns (`spi_cs_n`) of their 4 ns at the slow corner. The electrical check
-failed on two line-store outputs over the macro pins' 64 fF at the slow corner (69.6
-and 65.35 fF), on long routed wires that the closing stage's repair left. Commits
-292e84d and 58180eb buffer such outputs in the closing and final stages, and the run
-that takes run 022's database from the closing stage on with them had not finished
-when this was written, so `make` at this commit builds a layout that has not been
-signed off. The electrical row stands in signoff/pending, and with it `signoff run
---only electrical` on run 022's database ends open. What also stays open is the
-'tool:' row of routing, which counts the 62 bond-pad ports on TopMetal2 as nets above
-Metal5, as its help says ports count too, while the requirements limit only signal
-routing to Metal1 to Metal5 (`make check-layers` stands in and passes). All own checks
-passed. The hand-off views were not written from run 022.
+bound the SPI write address and data to 8.0 ns. Its sign-off failed the electrical
+check on two line-store outputs over the macro pins' 64 fF at the slow corner (69.6
+and 65.35 fF), on long routed wires that the closing stage's repair left, which run
+023 mends.
 
 Run 021 (runs/021_rebuild.rst), on commit fabb2d1 with the earlier SPI constraints,
 ended SIGNOFF OPEN with 28 checks passed (setup +0.063 ns, hold +0.086 ns), only
@@ -73,9 +73,9 @@ the power-on reset, which commit 0bf94aa corrected.
 
 ## Targets and results
 
-All figures come from run 022, the full rebuild with its sign-off run (`make signoff
-RECORD=1` on a clean checkout of commit 2668b8c), unless the row says otherwise. The
-run records are in runs/, and the sign-off figures in runs/signoff.csv.
+All figures come from run 023 and its sign-off run (`make signoff RECORD=1` at commit
+58180eb on run 022's databases up to the shift-mode ECO), unless the row says
+otherwise. The run records are in runs/, and the sign-off figures in runs/signoff.csv.
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -86,7 +86,7 @@ run records are in runs/, and the sign-off figures in runs/signoff.csv.
 | cells | about 31,000 planned, ceiling 62,000 | about 59,600 logic cells (synthesis at RTL freeze, same netlist) | ceiling met, plan exceeded |
 | macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met |
 | utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair (run 016), 53.84% on the final database, on the freeze outline (core 2,509.92 um) | met |
-| setup at 115 MHz, slow corner | slack at least 0 | +0.052 ns (segmenter's current-line vector, func and bist); record outputs met | met |
+| setup at 115 MHz, slow corner | slack at least 0 | +0.083 ns (segmenter's current-line vector, func and bist); record outputs met | met |
 | hold, every mode and corner | slack at least 0 | met in every mode and corner (worst +0.080 ns) | met |
 | global routing | no overflow | none | met |
 | detailed routing | no violation | none; no open net (sign-off's routing check) | met |
@@ -95,7 +95,7 @@ run records are in runs/, and the sign-off figures in runs/signoff.csv.
 | LVS | clean | clean | met |
 | equivalence, structure, crossings, rtl | pass | pass | met |
 | gate-level simulation | pass | 24 of 24 | met |
-| slew, capacitance, fanout | Liberty limits | slew and fanout pass in every mode and corner; capacitance fails at the slow corner in every mode on two line-store outputs, ls3_hi A_DOUT[11] 69.6 fF and ls3_lo A_DOUT[4] 65.35 fF of 64 fF (pending; buffered from commit 58180eb, not yet signed off) | not met |
+| slew, capacitance, fanout | Liberty limits | pass in every mode and corner (run 022 failed capacitance on two line-store outputs, 69.6 and 65.35 fF of 64 fF, which run 023 buffers) | met |
 | clock-pin slew | at most 150 ps | 107 ps at worst | met |
 | IR drop at 1.25 times peak | 2% per rail | sign-off's static drop at its own power (155.2 mW): 1.06%; own check at 1.25 times: VDD 15.9 mV, VSS 14.5 mV of 24 mV | met |
 | electromigration at 1.25 times peak | 60% of the LEF's DC limit | worst strap 0.554 (a Metal1 rail), worst via 0.290, worst pad connection 0.505 (`make check-em`) | met |
@@ -103,7 +103,7 @@ run records are in runs/, and the sign-off figures in runs/signoff.csv.
 | BIST on the final netlist | pass on all twelve macros | pass, 12 of 12 macros (`make check-bist`) | met |
 | scan shift through eight chains | pass on the final netlist | pass, 8 chains of 1,568 to 1,569 flip-flops (`make check-scan`) | met |
 | four-state simulation | no unknown control output after reset | pass (`make check-four-state`) | met |
-| signal layers | Metal1 to Metal5 | pass, 91,924 nets (`make check-layers`); sign-off's top_layer item counts the bond-pad ports on TopMetal2 ('tool:' row) | met by the own check |
+| signal layers | Metal1 to Metal5 | pass, 91,926 nets (`make check-layers`); sign-off's top_layer item counts the bond-pad ports on TopMetal2 ('tool:' row) | met by the own check |
 
 Timing sign-off is flat, because the chip is one level with no hardened blocks.
 Sign-off leaves out the kit's extra DRC rules (`extra_rules = false`), as a release
