@@ -147,23 +147,27 @@ under ``bench_mutant_survivors``.
        so a port shows the change only for a write that lands in those few cycles
        before the marker passes, which the bench cannot place (``bench_meeting_rules``).
 
-Open findings
--------------
+Findings on the documents
+-------------------------
 
 These came up while the interface specification was checked against the RTL, partly
-in short simulations outside the project's bench. None is fixed or tested yet.
+in short simulations outside the project's bench. The design's behaviour meets the
+requirements in each, and the documents now state it. None has a test in the bench.
 
 - Two SPI writes while ``core_clk`` is stopped flip the write toggle twice, so the
   core sees no request and both are lost. Of three, only the last arrives. The
-  interface specification does not say that a write needs ``core_clk`` running.
-- The specification's Update queue section gives the queue four entries and up to
+  interface specification's SPI section now says that a write needs ``core_clk``
+  running and what writes made while it is stopped do.
+- The specification's Update queue section gave the queue four entries and up to
   three waiting reads. The RTL has two entries and issues a closure read only when the
-  queue is empty, and the testbench checks the two-entry bound.
-- The Line timing table names its eight-cycle row the segmenter's end-of-line step.
+  queue is empty, and the testbench checks the two-entry bound. The section now says
+  so.
+- The Line timing table named its eight-cycle row the segmenter's end-of-line step.
   The eight cycles are the line store's idle gap after the EOL event, in which the
-  segmenter does its five cycles of end-of-line work.
+  segmenter does its five cycles of end-of-line work. The row now says so.
 - A frame whose EOF marker is lost to CAM_RST keeps its open defects until the next
-  SOF, so with no further frame their records never leave.
+  SOF, so with no further frame their records never leave. The interface
+  specification's row for CAM_RST in mid-frame now says so.
 
 First review
 ------------

@@ -663,7 +663,9 @@ Write frame, 24 clocks::
 
 The write takes effect once the 24th edge has been seen, within five ``core_clk``
 cycles of it, even if ``spi_cs_n`` rises right after that edge. Edges beyond 24 are
-ignored.
+ignored. A write needs ``core_clk`` running. Of the writes made while it is stopped,
+an even number has no effect and an odd number acts as the last of them, once the
+clock runs again.
 
 Read frame, 32 clocks::
 
@@ -928,7 +930,8 @@ Meeting rules
        frame's SOF arrives, and is not completed to 1,024 columns. Runs that ended
        before that column count. A run still open there is dropped without a table
        update and is not counted in DROP_COUNT. At the next frame's SOF the defects
-       still open are closed and sent with the rows seen so far.
+       still open are closed and sent with the rows seen so far. Until a next frame
+       arrives they stay open and no record leaves for them.
    * - A FIFO overflow and PIPE_RST
      - During PIPE_RST the FIFO is popped every core cycle, faster than the camera
        writes, so no overflow occurs. An overflow from before PIPE_RST still sets

@@ -263,7 +263,8 @@ camera port is specified and timed at 100 MHz.
      - 1
    * - EOL event to the pipeline
      - 1
-   * - Segmenter end-of-line step
+   * - Line store's idle gap after the EOL event, in which the segmenter does its
+       five cycles of end-of-line work
      - 8
    * - Total
      - 1,035
@@ -570,9 +571,9 @@ fold two (the loser's entry, then the survivor's). A merge needs a fresh contact
 a previous run, which needs a gap in the previous line, so folds come at least two
 columns apart. Runs end at least two columns apart, and a run that ends cannot also
 start a fold in that column. Over any stretch of n columns the reads asked for
-therefore number at most n + 1, so at most two are ever waiting, three when a closure
-read has just taken the port. The queue has four entries and the pixels are never
-stalled.
+therefore number at most n + 1, so at most two are ever waiting. A closure read is
+issued only in a cycle with an empty queue, so it never delays a run's read or a fold.
+The queue has two entries and the pixels are never stalled.
 
 Defect table
 ------------
