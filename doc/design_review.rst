@@ -43,13 +43,14 @@ Results so far
      - pass, at least 90% of lines and 90% of branches
    * - Mutants, whole design
      - ``signoff run --only mutants``
-     - pass. 26 of 30 caught in run 020's sign-off and 27 of 30 in run 022's, the bar
-       is 26. The crowd case (merges at labels of 128
+     - pass. 26 of 30 caught in run 020's sign-off, 27 of 30 in run 022's and 26 of 30
+       in run 024's, the bar is 26. The crowd case (merges at labels of 128
        and above) and the interleave case (short runs dropped between kept runs)
        catch the two survivors that needed tests.
    * - Mutants, control logic
      - ``signoff run --only mutants``
-     - pass. 19 of 20 caught in the sign-off of runs 020 and 022, the bar is 14.
+     - pass. 19 of 20 caught in the sign-off of runs 020 and 022, and 18 of 20 with one
+       more proved equivalent in run 024's, the bar is 14.
    * - Synthesis at W = 3
      - the flow's synthesis, slow corner
      - about 126,000 cells with ABC's buffers, 12,545 flip-flops with the one-hot
@@ -92,14 +93,16 @@ Results so far
        Routing stays open on its pending 'tool:' row, which counts the bond-pad ports
        on TopMetal2. Run 022, with the SPI constraints corrected, failed electrical on
        two line-store outputs over 64 fF. Run 023 buffers them in the closing and
-       final stages and ends SIGNOFF OPEN with 28 checks passed.
+       final stages and ends SIGNOFF OPEN with 28 checks passed. Run 024, a full
+       rebuild of the same flow, gives the same sign-off figures.
 
 Mutant survivors
 ----------------
 
 Run 020's sign-off draw (the same draw as run 019's, on the same RTL) left four
 survivors of the 30 drawn over the whole design and one of the 20 drawn in control
-logic. Run 022's draw caught mutant 1 and left the other four. Each was read in the RTL. None of them changes a port in a way that the
+logic. Run 022's draw caught mutant 1 and left the other four. Run 024's draw, on the
+same RTL and bench, left mutant 1 again and control mutant 106 as well. Each was read in the RTL. None of them changes a port in a way that the
 specification forbids, so no test written from the specification can catch it, and
 the bench has none that does. The RTL stays as it is. They stand in signoff/pending
 under ``bench_mutant_survivors``.
@@ -138,6 +141,13 @@ under ``bench_mutant_survivors``.
        no register. It would show only if ``test_mode`` fell within two core edges of
        a PIPE_RST release, and the specification holds ``test_mode`` static, or when
        scan shifts through the two flops, which the RTL has no chains for.
+   * - 106 (control)
+     - ``wen_q`` of the BIST engine loses its reset
+     - The register loads ``run_q && op_write`` on every edge, and ``run_q`` is held
+       at 0 through every reset with the clock running, so ``wen_q`` is 0 from the
+       first edge of the reset on. Before that edge the engine's BIST select and memory
+       enables, which keep their reset, are low, so the macros ignore the write
+       enable.
    * - 109 (control)
      - the write strobe stuck at 1 for the CONTRAST_TH register
      - The SPI side holds address and data from one write to the next, so the

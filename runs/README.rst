@@ -238,6 +238,16 @@ Overflow is the global router's total after its last round.
      - 1.670 (final, sign-off)
      - 97,151 (final, own utilization check)
      - `023_macro_outputs.rst`_
+   * - 024
+     - full rebuild of commit ff6f4ba (flow and RTL as at 58180eb) to GDS, make signoff and make handoff
+     - +0.083 at sign-off
+     - 0 at sign-off
+     - met in every mode and corner at sign-off (+0.080)
+     - 0
+     - sign-off's main and density decks clean
+     - 1.670 (final, sign-off)
+     - 97,151 (final, own utilization check)
+     - `024_rebuild.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst
 .. _003_mutants.rst: 003_mutants.rst
@@ -256,3 +266,4 @@ Overflow is the global router's total after its last round.
 .. _021_rebuild.rst: 021_rebuild.rst
 .. _022_spi_constraints.rst: 022_spi_constraints.rst
 .. _023_macro_outputs.rst: 023_macro_outputs.rst
+.. _024_rebuild.rst: 024_rebuild.rst

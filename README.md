@@ -39,7 +39,14 @@ stage's extracted wires scaled as sign-off scales them (capacitance times 1.12 s
 0.88 fast), with placement estimates for the nets that they change, and the
 functional ECO gives register clock pins on long tree nets a buffer of their own.
 
-Run 023 (runs/023_macro_outputs.rst) is the latest pass. It took run 022's databases
+Run 024 (runs/024_rebuild.rst) is the latest pass: `make signoff RECORD=1` from an
+empty build folder on commit ff6f4ba, whose flow, RTL and constraints are those of
+commit 58180eb, and then `make handoff`, which wrote the hand-off views. It repeats
+run 023 stage by stage and gives the same sign-off figures: SIGNOFF OPEN with 28
+checks passed, routing's 'tool:' row the only one open. Its mutant check passed with
+26 of 30 and 18 of 20 caught, one fewer each than run 023.
+
+Run 023 (runs/023_macro_outputs.rst) took run 022's databases
 up to the shift-mode ECO, ran the closing stage at commit 292e84d and the final stage,
 streaming and `make signoff RECORD=1` at commit 58180eb, which buffer macro outputs
 whose routed load exceeds the pin's limit. Sign-off ended SIGNOFF OPEN with 28 checks
@@ -49,9 +56,9 @@ inputs keep +2.94 ns (`spi_mosi`) and +1.56 ns (`spi_cs_n`) of their 4 ns at the
 corner. What stays open is the 'tool:' row of routing, which counts the 62 bond-pad
 ports on TopMetal2 as nets above Metal5, as its help says ports count too, while the
 requirements limit only signal routing to Metal1 to Metal5 (`make check-layers` stands
-in and passes). All own checks passed. A clean rebuild at 58180eb has not been run.
+in and passes). All own checks passed.
 
-Run 022 (runs/022_spi_constraints.rst) is the last full rebuild: `make signoff
+Run 022 (runs/022_spi_constraints.rst) was the full rebuild before it: `make signoff
 RECORD=1` on a clean checkout of commit 2668b8c, whose constraints time `spi_mosi`
 and `spi_cs_n` from the falling edge of `spi_sclk`, as the interface specifies, and
 bound the SPI write address and data to 8.0 ns. Its sign-off failed the electrical
@@ -61,7 +68,7 @@ and 65.35 fF), on long routed wires that the closing stage's repair left, which 
 
 Run 021 (runs/021_rebuild.rst), on commit fabb2d1 with the earlier SPI constraints,
 ended SIGNOFF OPEN with 28 checks passed (setup +0.063 ns, hold +0.086 ns), only
-routing's 'tool:' row open, and `make handoff` wrote the hand-off views from it.
+routing's 'tool:' row open.
 
 Run 019 (runs/019_final_sizing.rst), on commit 2653255 from run 018's stages up to
 the closing stage, was the first pass to meet setup and hold at sign-off. Its
@@ -73,16 +80,16 @@ the power-on reset, which commit 0bf94aa corrected.
 
 ## Targets and results
 
-All figures come from run 023 and its sign-off run (`make signoff RECORD=1` at commit
-58180eb on run 022's databases up to the shift-mode ECO), unless the row says
-otherwise. The run records are in runs/, and the sign-off figures in runs/signoff.csv.
+All figures come from run 024, the full rebuild at commit ff6f4ba, and its sign-off
+run (`make signoff RECORD=1`), unless the row says otherwise. Run 023 gave the same
+sign-off figures except the mutant counts. The run records are in runs/, and the sign-off figures in runs/signoff.csv.
 
 | target | requirement | measured | status |
 |---|---|---|---|
 | bench, all twelve runs | pass on RTL | pass | met |
 | line cycles | at most 1,088 | 1,035 (`bench_line_cycles`, workload run) | met |
 | coverage | 90% lines and branches | 99.5% of lines, 98.8% of branches | met |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30 caught, 19 of 20 control; the four survivors (17, 22, 25 and control 109) change no port in a way the specification forbids, each read and listed in the design review | met |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30 caught, 18 of 20 control with one more proved equivalent; the six survivors (1, 17, 22, 25 and control 106 and 109) change no port in a way the specification forbids, each read and listed in the design review (run 023: 27 of 30, 19 of 20) | met |
 | cells | about 31,000 planned, ceiling 62,000 | about 59,600 logic cells (synthesis at RTL freeze, same netlist) | ceiling met, plan exceeded |
 | macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met |
 | utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair (run 016), 53.84% on the final database, on the freeze outline (core 2,509.92 um) | met |
