@@ -71,6 +71,10 @@ here; mutant 106 (``wen_q`` of the BIST engine never reset) is new among the
 survivors. Why the same draw on the same RTL and bench is caught in one run and not
 in another was not looked into. The design review gives each survivor's reason.
 
+``make spi-paths`` on the final database gave run 022's SPI figures at the slow
+corner: ``spi_mosi`` setup +2.936 ns and ``spi_cs_n`` recovery +1.563 ns from the
+falling edge of ``spi_sclk``, and the write words +4.300 ns under their 8.0 ns bound.
+
 Hand-off
 --------
 
