@@ -178,6 +178,15 @@ requirements in each, and the documents now state it. None has a test in the ben
 - A frame whose EOF marker is lost to CAM_RST keeps its open defects until the next
   SOF, so with no further frame their records never leave. The interface
   specification's row for CAM_RST in mid-frame now says so.
+- Frames without lines that follow each other every 20 ``cam_clk`` cycles while the
+  line store completes a short line overflow the FIFO: after a 146-pixel last line and
+  45 such frames in 902 low cycles of ``cam_lval``, FIFO_OVF is set and FRAME_COUNT
+  grows by 38 instead of 46. This comes from a simulation outside the project's bench
+  and was not repeated; the figures in the specification's FIFO depth
+  section follow from the Line timing section. The interface specification's Camera
+  port section now lets ``cam_fval`` rise at most once in the low time after a short
+  line, and the integration notes say the same. The bench sends no frame without lines
+  in that low time.
 
 First review
 ------------

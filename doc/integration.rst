@@ -42,9 +42,9 @@ half of ``core_clk``, with the record data. Hold ``rst_n`` low for at least 40 n
 reset the chip waits for the next rising edge of ``cam_fval``.
 
 The camera head must not send a full line right after a short one. After a line of n
-pixels, ``cam_lval`` stays low for at least 1,024 - n + 1 camera cycles, because the
-chip completes the short line with background pixels and reads no camera data
-meanwhile.
+pixels, ``cam_lval`` stays low, and ``cam_fval`` rises at most once, for at least
+1,024 - n + 1 camera cycles, because the chip completes the short line with background
+pixels and reads no camera data meanwhile.
 
 Bring-up
 --------

@@ -572,9 +572,10 @@ since the camera domain left reset, so a frame already running at reset release 
 skipped.
 A line shorter than 1,024 is completed with ``BG_LEVEL`` pixels, and pixels beyond
 1,024 are dropped. The chip completes a short line at one pixel per core cycle and
-reads no camera data meanwhile, so after a line of n pixels ``cam_lval`` must stay low
-for at least 1,024 - n + 1 cycles. Otherwise a full line that follows at once
-overflows the FIFO, which holds 65 words, once n is below about 960.
+reads no camera data meanwhile, so after a line of n pixels ``cam_lval`` must stay low,
+and ``cam_fval`` may rise at most once, for at least 1,024 - n + 1 cycles. Otherwise a
+full line that follows at once overflows the FIFO, which holds 65 words, once n is
+below about 960, and so do frames without lines that follow each other in that time.
 
 Record port
 ~~~~~~~~~~~

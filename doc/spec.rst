@@ -314,6 +314,16 @@ therefore keep ``cam_lval`` low after a line of n pixels for at least 1,024 - n 
 core, being faster, then finishes the completion before the next line has filled the
 FIFO.
 
+Frames without lines in that gap fill the FIFO too. Each brings an SOF and an EOF
+marker, and after the completion each marker takes nine core cycles (see Line timing).
+Frames every 20 ``cam_clk`` cycles during the 878-cycle completion of a 146-pixel line
+queue about 77 marker words, more than the FIFO holds, and after the completion the
+markers drain barely faster than new ones arrive. The camera may therefore raise
+``cam_fval`` at most once in that gap. With at most one frame in the gap, the FIFO
+holds no more than the EOF marker of the short line's frame and the two markers of
+that frame when the completion ends, and frames every 20 ``cam_clk`` cycles after
+the gap bring two markers in 23 core cycles, of which the line store spends 18.
+
 Record port capacity
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -30,66 +30,39 @@ The design is not signed off. The flow runs from synthesis to a GDS with seal ri
 and fill: clock trees, shift-mode hold repair, global routing with repair and
 antenna diodes, detailed routing, a functional ECO on the routed database (`make
 eco`), a shift-mode hold ECO (`make shift_eco`), a closing stage that repairs slew,
-capacitance, hold and setup once more (`make close`; the final stage of runs 018 and
-before), a final stage that sizes up weak buffers on setup paths from the closing
-stage's extracted wires and writes the final database (`make final`), and streaming
-(`make gds`). After each ECO routing the flow reroutes any net whose
-wire the router left cut (`flow/eco_procs.tcl`). The ECO stages read the previous
+capacitance, hold and setup once more (`make close`), a final stage that sizes up
+weak buffers on setup paths from the closing stage's extracted wires and writes the
+final database (`make final`), and streaming (`make gds`). After each ECO routing the
+flow reroutes any net whose wire the router left cut (`flow/eco_procs.tcl`). The ECO stages read the previous
 stage's extracted wires scaled as sign-off scales them (capacitance times 1.12 slow,
 0.88 fast), with placement estimates for the nets that they change, and the
 functional ECO gives register clock pins on long tree nets a buffer of their own.
 
-Run 024 (runs/024_rebuild.rst) is the latest pass: `make signoff RECORD=1` from an
+The present result is run 024 (runs/024_rebuild.rst): `make signoff RECORD=1` from an
 empty build folder on commit ff6f4ba, whose flow, RTL and constraints are those of
-commit 58180eb, and then `make handoff`, which wrote the hand-off views. It repeats
-run 023 stage by stage and gives the same sign-off figures: SIGNOFF OPEN with 28
-checks passed, routing's 'tool:' row the only one open. Its mutant check passed with
-26 of 30 and 18 of 20 caught, one fewer each than run 023.
-
-Run 023 (runs/023_macro_outputs.rst) took run 022's databases
-up to the shift-mode ECO, ran the closing stage at commit 292e84d and the final stage,
-streaming and `make signoff RECORD=1` at commit 58180eb, which buffer macro outputs
-whose routed load exceeds the pin's limit. Sign-off ended SIGNOFF OPEN with 28 checks
-passed. Setup is met at every corner (+0.083 ns at the slow corner, the segmenter's
-current-line vector) and hold in every mode and corner (+0.080 ns at worst). The SPI
-inputs keep +2.94 ns (`spi_mosi`) and +1.56 ns (`spi_cs_n`) of their 4 ns at the slow
-corner. What stays open is the 'tool:' row of routing, which counts the 62 bond-pad
-ports on TopMetal2 as nets above Metal5, as its help says ports count too, while the
-requirements limit only signal routing to Metal1 to Metal5 (`make check-layers` stands
-in and passes). All own checks passed.
-
-Run 022 (runs/022_spi_constraints.rst) was the full rebuild before it: `make signoff
-RECORD=1` on a clean checkout of commit 2668b8c, whose constraints time `spi_mosi`
-and `spi_cs_n` from the falling edge of `spi_sclk`, as the interface specifies, and
-bound the SPI write address and data to 8.0 ns. Its sign-off failed the electrical
-check on two line-store outputs over the macro pins' 64 fF at the slow corner (69.6
-and 65.35 fF), on long routed wires that the closing stage's repair left, which run
-023 mends.
-
-Run 021 (runs/021_rebuild.rst), on commit fabb2d1 with the earlier SPI constraints,
-ended SIGNOFF OPEN with 28 checks passed (setup +0.063 ns, hold +0.086 ns), only
-routing's 'tool:' row open.
-
-Run 019 (runs/019_final_sizing.rst), on commit 2653255 from run 018's stages up to
-the closing stage, was the first pass to meet setup and hold at sign-off. Its
-sign-off still listed slack as failed, only because the slack row was pending; with
-the row removed, its full sign-off ended SIGNOFF OPEN with 29 checks passed (the
-record check, which a `RECORD=1` run leaves out, among them). Run 018
-(runs/018_eco_estimates.rst) left setup at -0.173 ns and showed a bench fault under
-the power-on reset, which commit 0bf94aa corrected.
+commit 58180eb, and then `make handoff`, which wrote the hand-off views. Sign-off ends
+SIGNOFF OPEN with 28 checks passed. Setup is met at every corner (+0.083 ns at the
+slow corner, the segmenter's current-line vector) and hold in every mode and corner
+(+0.080 ns at worst). The SPI inputs keep +2.94 ns (`spi_mosi`) and +1.56 ns
+(`spi_cs_n`) of their 4 ns at the slow corner. All own checks pass. What stays open is
+routing's 'tool:' row, which counts the 62 bond-pad ports on TopMetal2 as nets above
+Metal5, as its help says ports count too, while the requirements limit only signal
+routing to Metal1 to Metal5; `make check-layers` stands in and passes. The commits
+after ff6f4ba change only documents and run records. The earlier runs are listed in
+runs/README.rst, each with its record.
 
 ## Targets and results
 
 All figures come from run 024, the full rebuild at commit ff6f4ba, and its sign-off
-run (`make signoff RECORD=1`), unless the row says otherwise. Run 023 gave the same
-sign-off figures except the mutant counts. The run records are in runs/, and the sign-off figures in runs/signoff.csv.
+run (`make signoff RECORD=1`), unless the row says otherwise. The run records are in
+runs/, and the sign-off figures in runs/signoff.csv.
 
 | target | requirement | measured | status |
 |---|---|---|---|
 | bench, all twelve runs | pass on RTL | pass | met |
 | line cycles | at most 1,088 | 1,035 (`bench_line_cycles`, workload run) | met |
 | coverage | 90% lines and branches | 99.5% of lines, 98.8% of branches | met |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30 caught, 18 of 20 control with one more proved equivalent; the six survivors (1, 17, 22, 25 and control 106 and 109) change no port in a way the specification forbids, each read and listed in the design review (run 023: 27 of 30, 19 of 20) | met |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30 caught, 18 of 20 control with one more proved equivalent; the six survivors (1, 17, 22, 25 and control 106 and 109) change no port in a way the specification forbids, each read and listed in the design review | met |
 | cells | about 31,000 planned, ceiling 62,000 | about 59,600 logic cells (synthesis at RTL freeze, same netlist) | ceiling met, plan exceeded |
 | macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met |
 | utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair (run 016), 53.84% on the final database, on the freeze outline (core 2,509.92 um) | met |
@@ -102,7 +75,7 @@ sign-off figures except the mutant counts. The run records are in runs/, and the
 | LVS | clean | clean | met |
 | equivalence, structure, crossings, rtl | pass | pass | met |
 | gate-level simulation | pass | 24 of 24 | met |
-| slew, capacitance, fanout | Liberty limits | pass in every mode and corner (run 022 failed capacitance on two line-store outputs, 69.6 and 65.35 fF of 64 fF, which run 023 buffers) | met |
+| slew, capacitance, fanout | Liberty limits | pass in every mode and corner; the closing stage buffers macro outputs whose routed load exceeds the pin's 64 fF | met |
 | clock-pin slew | at most 150 ps | 107 ps at worst | met |
 | IR drop at 1.25 times peak | 2% per rail | sign-off's static drop at its own power (155.2 mW): 1.06%; own check at 1.25 times: VDD 15.9 mV, VSS 14.5 mV of 24 mV | met |
 | electromigration at 1.25 times peak | 60% of the LEF's DC limit | worst strap 0.554 (a Metal1 rail), worst via 0.290, worst pad connection 0.505 (`make check-em`) | met |
@@ -117,8 +90,9 @@ Sign-off leaves out the kit's extra DRC rules (`extra_rules = false`), as a rele
 of this size does, because with them the check took two and a half hours on this
 die. The main deck and the density rules run.
 
-Sign-off's crossings check, which failed on run 015 on cam_d0, passed on runs 016, 018
-and 019 with that path listed with its reason.
+Sign-off's crossings check passes with the path from `cam_d0` to the pixel registers
+listed with its reason (signoff/gic.toml): `cam_d0` is also the data input of a scan
+chain, whose 40 ns bound makes it count as asynchronous.
 
 ## Layout of the repository
 
