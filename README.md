@@ -127,8 +127,8 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit d0ddba8 with an empty HOME it passed in 1,682 s: sources 468 s, flow 1,108 s,
-early 90 s, floorplan check 16 s.
+commit 56b0743 with an empty HOME it passed in 1,781 s: sources 524 s, flow 1,148 s,
+early 92 s, floorplan check 16 s.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
