@@ -149,8 +149,9 @@ proc mend_broken_wires {} {
 # Antenna diodes from the routed wires
 # Global routing's antenna repair sees its own guides, and the detailed
 # router's wires differ: 56 nets broke the rule on run 012's routed database.
-# Each gate pin that the check reports gets a diode beside its cell, on the
-# pin's net. A report line that cannot be placed stops the stage.
+# Each gate pin that the check reports gets a diode beside its cell, or
+# beside the pin of a macro, on the pin's net. A report line that cannot be
+# placed stops the stage.
 proc add_antenna_diodes {report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
@@ -181,7 +182,13 @@ proc add_antenna_diodes {report} {
       error "$report names $inst_name and $net_name, which the database does not have"
     }
     set diode [odb::dbInst_create $block $master "eco_diode_[incr ::eco_diodes]"]
-    lassign [$inst getLocation] x y
+    # A macro's diode starts on the pin, as at global routing, and not on
+    # the macro's origin, which can lie hundreds of um from the pin.
+    if {[[$inst getMaster] isBlock]} {
+      lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+    } else {
+      lassign [$inst getLocation] x y
+    }
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
@@ -261,6 +268,14 @@ proc buffer_macro_outputs {} {
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(MACRO_OUT_BUFFER) -net $net \
       -load_pins $loads -location [list $x $y] -buffer_name macro_out_buf]]
     puts "macro output: $name over its limit, [$buffer getName] at $x $y drives [llength $loads] pins"
+    # The buffer is now the gate that the macro output drives, so it gets the
+    # diode that global routing gives each such gate; the loads keep theirs.
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] \
+      "eco_diode_[incr ::eco_diodes]"]
+    lassign [$buffer getLocation] bx by
+    $diode setLocation $bx $by
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
     incr macro_out_buffers
   }
   puts "macro output: $macro_out_buffers buffers"

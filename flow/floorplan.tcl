@@ -103,10 +103,36 @@ make_fake_io_site -name IOLibSite -width 1 -height 180
 make_fake_io_site -name IOLibCSite -width 180 -height 180
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset 140
 
+# Pad breaks
+# The kit's sg13g2_IOPadIOVdd has contacts 0.085 um from its east edge. Next
+# to a pad whose contacts lie 0.09 um from its west edge (IOPadIn, IOPadIOVss,
+# IOPadIOVdd, IOPadVss, IOPadVdd) they come 0.175 um apart, under Cnt.b's
+# 0.18 um, and two abutted IOPadVdd cells do the same; the output pads keep
+# their contacts clear. Where two such pads would abut, in either order, a
+# 1 um I/O filler goes between them, and the pads after it on that side lie
+# 1 um further on. Measured on the cells' layout: the pinout's iovdd-iovss
+# pairs on the west, south and east sides abut this way.
+set pad_break 1.0
+set tight_pads {
+  sg13g2_IOPadIOVdd {sg13g2_IOPadIn sg13g2_IOPadIOVss sg13g2_IOPadIOVdd sg13g2_IOPadVss sg13g2_IOPadVdd}
+  sg13g2_IOPadVdd {sg13g2_IOPadVdd}
+}
+proc tight_pair {first second} {
+  foreach {left right} [list $first $second $second $first] {
+    if {[dict exists $::tight_pads $left] && $right in [dict get $::tight_pads $left]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set placed_pads {}
 dict for {row slots} $pinout {
   set side [dict get $side_names $row]
   set supply_count [dict create]
+  set shift 0.0
+  set previous_slot ""
+  set previous_master ""
   foreach {slot entry} $slots {
     if {$entry in {vdd vss iovdd iovss}} {
       set supplies [lsort -dictionary [lmap inst [$block getInsts] {
@@ -121,8 +147,15 @@ dict for {row slots} $pinout {
     } else {
       set pad [pad_of_port $entry]
     }
-    place_pad -row $row -location [expr {$::env(PAD_RING) + $slot_width * ($slot - 1)}] $pad
+    set master [[[$block findInst $pad] getMaster] getName]
+    if {$previous_slot ne "" && $slot == $previous_slot + 1 && [tight_pair $previous_master $master]} {
+      set shift [expr {$shift + $pad_break}]
+      puts "pad break: 1 um filler between $side slots $previous_slot and $slot"
+    }
+    place_pad -row $row -location [expr {$::env(PAD_RING) + $slot_width * ($slot - 1) + $shift}] $pad
     lappend placed_pads $pad
+    set previous_slot $slot
+    set previous_master $master
   }
 }
 foreach inst [$block getInsts] {

@@ -73,8 +73,12 @@ export TOP1_WIDTH = 4.0
 export TOP1_PITCH = 75.6
 export TOP2_WIDTH = 4.0
 export TOP2_PITCH = 75.6
+# The ring's two loops on TopMetal2 run side by side for the whole core side,
+# 8 um wide, so TM2.bR of the kit's rules (5.0 um beside a line wider than
+# 5.0 um over a run of more than 50 um) sets their spacing; 6.0 um keeps the
+# rounding of the ring's edges to the grid clear of it.
 export RING_WIDTH = 8.0
-export RING_SPACING = 4.0
+export RING_SPACING = 6.0
 
 # Estimated parasitics
 # Layer capacitance in pF/um where the fit to run 015's extraction lies above
