@@ -110,20 +110,37 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
 # 0.18 um, and two abutted IOPadVdd cells do the same; the output pads keep
 # their contacts clear. Where two such pads would abut, in either order, a
 # 1 um I/O filler goes between them, and the pads after it on that side lie
-# 1 um further on. Measured on the cells' layout: the pinout's iovdd-iovss
-# pairs on the west, south and east sides abut this way.
+# 1 um further on. Measured on the cells' layout: of the pinout's pairs, the
+# iovdd-iovss pairs on the west, south and east sides abut this way.
 set pad_break 1.0
 set tight_pads {
   sg13g2_IOPadIOVdd {sg13g2_IOPadIn sg13g2_IOPadIOVss sg13g2_IOPadIOVdd sg13g2_IOPadVss sg13g2_IOPadVdd}
   sg13g2_IOPadVdd {sg13g2_IOPadVdd}
 }
-proc tight_pair {first second} {
-  foreach {left right} [list $first $second $second $first] {
-    if {[dict exists $::tight_pads $left] && $right in [dict get $::tight_pads $left]} {
-      return 1
-    }
+# A pair is tight when the pad whose own east edge faces the other is listed
+# with the other's cell. Which of the two that is follows from the side's
+# orientation: the east edge of the first pad placed on the side is read
+# against the side's slot direction.
+proc tight_pair {lower higher east_up} {
+  if {$east_up} {
+    lassign [list $lower $higher] left right
+  } else {
+    lassign [list $higher $lower] left right
   }
-  return 0
+  return [expr {[dict exists $::tight_pads $left] && $right in [dict get $::tight_pads $left]}]
+}
+proc east_edge_faces_up {inst} {
+  # Where the cell's own +x axis points in die coordinates
+  set axis [dict get {R0 {1 0} R90 {0 1} R180 {-1 0} R270 {0 -1}
+    MX {1 0} MY {-1 0} MXR90 {0 1} MYR90 {0 -1}} [$inst getOrient]]
+  lassign $axis dx dy
+  set box [$inst getBBox]
+  # Slots count up along x on the north and south sides, where the pads are
+  # 80 um wide and 180 um high, and along y on the east and west ones.
+  if {[$box getDX] < [$box getDY]} {
+    return [expr {$dx > 0}]
+  }
+  return [expr {$dy > 0}]
 }
 
 set placed_pads {}
@@ -148,11 +165,15 @@ dict for {row slots} $pinout {
       set pad [pad_of_port $entry]
     }
     set master [[[$block findInst $pad] getMaster] getName]
-    if {$previous_slot ne "" && $slot == $previous_slot + 1 && [tight_pair $previous_master $master]} {
+    if {$previous_slot ne "" && $slot == $previous_slot + 1 && [tight_pair $previous_master $master $east_up]} {
       set shift [expr {$shift + $pad_break}]
       puts "pad break: 1 um filler between $side slots $previous_slot and $slot"
     }
     place_pad -row $row -location [expr {$::env(PAD_RING) + $slot_width * ($slot - 1) + $shift}] $pad
+    if {$previous_slot eq ""} {
+      set east_up [east_edge_faces_up [$block findInst $pad]]
+      puts "pad ring: $side side, the pads' east edges face slot [expr {$east_up ? {s + 1} : {s - 1}}]"
+    }
     lappend placed_pads $pad
     set previous_slot $slot
     set previous_master $master
