@@ -10,12 +10,14 @@ set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 
 # Diodes at the macros
-# The SRAMs' abstracts carry no antenna areas, so the checker cannot see a
-# long wire into a macro input, nor one from a macro output to a gate. Each
-# such net gets a diode beside the macro pin and beside every gate that a
-# macro output drives. A diode starts on its pin, so that legalisation puts
-# it on the pin's side of the macro: placed below a mirrored macro, whose pins
-# face up, every input net crossed the macro (run 008).
+# An SRAM's own wire behind a pin takes up to 41% of the cumulative limit
+# (ANTENNAMAXAREACAR up to 82.4 against 200 in the abstracts), so every net
+# into a macro input carries a diode. The data inputs have theirs from
+# placement (macro_diodes.tcl); each clock input gets one here, after the
+# tree, and so does every gate that a macro output drives. A diode starts on its pin, so
+# that legalisation puts it on the pin's side of the macro: placed below a
+# mirrored macro, whose pins face up, every input net crossed the macro
+# (run 008).
 set micron [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
 set diodes 0
@@ -33,6 +35,13 @@ foreach macro [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$iterm isInputSignal]} {
+      set fixed 0
+      foreach other [$net getITerms] {
+        if {[string match macro_pin_diode_* [[$other getInst] getName]]} {
+          set fixed 1
+        }
+      }
+      if {$fixed} continue
       lassign [$iterm getAvgXY] found x y
       add_diode $net $x $y
     } elseif {[$iterm isOutputSignal]} {

@@ -33,6 +33,9 @@ foreach {name pattern x0 y0 x1 y1} $::env(UNIT_REGIONS) {
   puts "region $name: $members cells"
 }
 
+source flow/macro_diodes.tcl
+place_macro_input_diodes
+
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$::env(PLACE_ARGS)
 
 # Scan chains
