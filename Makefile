@@ -246,7 +246,29 @@ FINAL_DEF ?= $(BUILD)/final.def
 check-layers:
 	python3 scripts/check_layers.py --def $(FINAL_DEF) --lef $(TECH_LEF) --top $(or $(LAYER_LIMIT),$(MAX_LAYER))
 
-OWN_CHECKS = check-floorplan check-scan check-bist check-four-state check-em check-trunk check-utilization check-layers
+# The kit's DRC decks on the periphery, cut out of the GDS (scripts/layout/kit_drc.py),
+# and the antenna ratios with a diode counted only from the metal that joins it
+# (scripts/layout/antenna.py). `make faults` writes GDS files that each of them fails
+# on: KIT_DRC_GDS=build/faults/periphery.gds and ANTENNA_GDS=build/faults/antenna.gds.
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_DRC_GDS ?= $(BUILD)/final.gds
+ANTENNA_GDS ?= $(BUILD)/final.gds
+CHECK_THREADS ?= 4
+.PHONY: check-kit-drc check-antenna faults
+check-kit-drc: $(KIT_DRC_GDS)
+	$(PYTHON_EXE) scripts/layout/kit_drc.py --gds $(KIT_DRC_GDS) --core-gap $(CORE_GAP) \
+		--decks $(KIT_DRC)/ihp-sg13g2.drc $(KIT_DRC)/rule_decks/sg13g2_maximal.drc scripts/layout/tm2_wide_space.drc \
+		--jobs $(CHECK_THREADS) --threads 1 --out $(BUILD)/kit_drc --report $(BUILD)/kit_drc.rpt
+
+check-antenna: $(ANTENNA_GDS)
+	$(PYTHON_EXE) scripts/layout/antenna.py --gds $(ANTENNA_GDS) --kit-deck $(KIT_DRC)/rule_decks/antenna.drc \
+		--threads $(CHECK_THREADS) --out $(BUILD)/antenna --report $(BUILD)/antenna.rpt
+
+faults:
+	$(PYTHON_EXE) scripts/layout/faults.py --out build/faults
+
+OWN_CHECKS = check-floorplan check-scan check-bist check-four-state check-em check-trunk check-utilization check-layers \
+	check-kit-drc check-antenna
 signoff: $(BUILD)/final.gds $(FINAL_REPORTS)
 	SIGNOFF_OUT=$(SIGNOFF_OUT) THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff_all $(OWN_CHECKS)
 

@@ -110,7 +110,11 @@ Each side has a row of 80 um slots. Slot 1 lies next to the corner cell, counted
 the west end on the north and south sides and from the south end on the east and west
 sides. In die coordinates, with the origin at the die's southwest corner, slot s spans
 320 + 80 (s - 1) to 320 + 80 s um along its side, and the pad cells' outer edge lies
-140 um inside the die edge. Slots not listed hold I/O filler. Bus bits are instances
+140 um inside the die edge. Slots not listed hold I/O filler. Where an IOVDD pad would
+abut the IOVSS pad after it, a 1 um I/O filler lies between them, because the two
+cells' contacts would otherwise come 0.175 um apart, under the kit's 0.18 um. So
+west slot 23, south slots 20, 26 and 27 and east slots 22 to 24 lie 1 um further
+along their side than the rule above gives, and so do their bond pads. Bus bits are instances
 ``u_pad_<port>_<bit>``, for example ``u_pad_cam_d0_3``.
 
 .. list-table:: West, slots counted from the south (23 pads)

@@ -957,7 +957,14 @@ Pad ring
 The ring has 82 pads: 62 signals, six core VDD, six core VSS and four I/O supply pairs.
 Each side has a row of 80 um slots starting next to its corner cell (180 x 180 um),
 slot 1 nearest the corner. North and south slots count from the west, east and west
-slots from the south. The slot order is in the interface specification. The camera
+slots from the south. The slot order is in the interface specification. The kit's
+``sg13g2_IOPadIOVdd`` has contacts 0.085 um from its east edge, and ``sg13g2_IOPadIn``,
+``IOPadIOVss``, ``IOPadIOVdd``, ``IOPadVss`` and ``IOPadVdd`` have theirs 0.09 um from
+their west edge, so such a pair abutted breaks the contact spacing of 0.18 um
+(Cnt.b), and two abutted ``IOPadVdd`` cells do the same. The floorplan puts a 1 um
+I/O filler between any two pads that would abut in this way, and the pads after it
+on the side lie 1 um further on: in this pinout the three IOVDD-IOVSS pairs on the
+west, south and east sides. The camera
 pads cluster toward the southwest corner, the record pads sit on the east edge below
 the keep-out, and ``core_clk`` is near the middle of the north edge, above the gap
 between the two pairs of table macros. No pad that carries a signal lies beside the
@@ -1096,8 +1103,11 @@ uses Metal1, Metal5, TopMetal1 and TopMetal2.
      - straps 4 um wide, one VDD and one VSS every 75.6 um, joined to TopMetal1
    * - Core ring
      - both
-     - TopMetal1 and TopMetal2, 8 um per net, 4 um spacing, in the gap between the
-       core and the pad cells, connected to every core supply pad
+     - TopMetal1 and TopMetal2, 8 um per net, 6 um spacing, in the gap between the
+       core and the pad cells, connected to every core supply pad. On the north and south
+       sides the two nets' TopMetal2 lines run side by side over the core's width, so
+       the kit's TM2.bR (5.0 um beside a line wider than 5.0 um over more than 50 um)
+       sets the spacing.
 
 The rails stop at the edge of the keep-out, whose rows are cut. The TopMetal1 and
 TopMetal2 straps do cross it, so the keep-out holds supply straps of this design on
