@@ -31,6 +31,9 @@ parser.add_argument("--timeout", type=int, default=7200)
 parser.add_argument("--out", required=True)
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
+# klayout takes a relative report path from the input's folder, so every
+# path it is given is absolute.
+args.out = os.path.abspath(args.out)
 os.makedirs(args.out, exist_ok=True)
 start = time.time()
 

@@ -55,6 +55,9 @@ parser.add_argument("--reread", action="store_true",
                     help="read the reports in --out of an earlier run again, and run no deck")
 args = parser.parse_args()
 start = time.time()
+# klayout takes a relative report path from the input's folder, so every
+# path it is given is absolute.
+args.out = os.path.abspath(args.out)
 os.makedirs(args.out, exist_ok=True)
 
 
