@@ -43,14 +43,16 @@ Results so far
      - pass, at least 90% of lines and 90% of branches
    * - Mutants, whole design
      - ``signoff run --only mutants``
-     - pass. 26 of 30 caught in run 020's sign-off, 27 of 30 in run 022's and 26 of 30
-       in run 024's, the bar is 26. The crowd case (merges at labels of 128
+     - pass. 26 of 30 caught in run 020's sign-off, 27 of 30 in run 022's, 26 of 30
+       in run 024's and 27 of 30 with one more proved equivalent in run 025's, the bar
+       is 26. The crowd case (merges at labels of 128
        and above) and the interleave case (short runs dropped between kept runs)
        catch the two survivors that needed tests.
    * - Mutants, control logic
      - ``signoff run --only mutants``
-     - pass. 19 of 20 caught in the sign-off of runs 020 and 022, and 18 of 20 with one
-       more proved equivalent in run 024's, the bar is 14.
+     - pass. 19 of 20 caught in the sign-off of runs 020 and 022, 18 of 20 with one
+       more proved equivalent in run 024's, and 19 of 20 with two more proved
+       equivalent and one set aside by the check's rule in run 025's, the bar is 14.
    * - Synthesis at W = 3
      - the flow's synthesis, slow corner
      - about 126,000 cells with ABC's buffers, 12,545 flip-flops with the one-hot
@@ -94,7 +96,9 @@ Results so far
        on TopMetal2. Run 022, with the SPI constraints corrected, failed electrical on
        two line-store outputs over 64 fF. Run 023 buffers them in the closing and
        final stages and ends SIGNOFF OPEN with 28 checks passed. Run 024, a full
-       rebuild of the same flow, gives the same sign-off figures.
+       rebuild of the same flow, gives the same sign-off figures. Run 025, with the pad
+       breaks, the ring's 6 um spacing and the macro input diodes, ends SIGNOFF OPEN
+       with 28 checks passed (setup +0.014 ns, hold +0.071 ns).
 
 Mutant survivors
 ----------------
@@ -102,7 +106,9 @@ Mutant survivors
 Run 020's sign-off draw (the same draw as run 019's, on the same RTL) left four
 survivors of the 30 drawn over the whole design and one of the 20 drawn in control
 logic. Run 022's draw caught mutant 1 and left the other four. Run 024's draw, on the
-same RTL and bench, left mutant 1 again and control mutant 106 as well. Each was read in the RTL. None of them changes a port in a way that the
+same RTL and bench, left mutant 1 again and control mutant 106 as well. Run 025's draw
+caught mutant 1, left 17, 22, 25 and 109, and set control mutant 106 aside by the
+check's rule and drew another. Each was read in the RTL. None of them changes a port in a way that the
 specification forbids, so no test written from the specification can catch it, and
 the bench has none that does. The RTL stays as it is. They stand in signoff/pending
 under ``bench_mutant_survivors``.
@@ -187,6 +193,46 @@ requirements in each, and the documents now state it. None has a test in the ben
   port section now lets ``cam_fval`` rise at most once in the low time after a short
   line, and the integration notes say the same. The bench sends no frame without lines
   in that low time.
+
+Findings on the layout
+----------------------
+
+A run of the kit's main and maximal DRC decks on areas cut out of the GDS of
+af9c933, and of a copy of the kit's antenna deck that counts a diode or driver only
+from the metal that joins it, found faults that sign-off does not show. Sign-off reads
+no cut inside a pad cell, and its antenna check counts a driver that only a higher
+metal joins.
+
+- Cnt.b, contact space 0.18 um, at the three IOVDD-IOVSS abutments (west slots 22 and
+  23, south 19 and 20, east 21 and 22): ``sg13g2_IOPadIOVdd`` has contacts 0.085 um
+  from its east edge and ``sg13g2_IOPadIOVss`` 0.09 um from its west edge. The
+  floorplan now puts a 1 um I/O filler between such pads.
+- TM2.bR, 5.0 um beside a TopMetal2 line wider than 5.0 um over more than 50 um, on the
+  core ring's north and south sides, whose two 8 um lines stood 4 um apart. The ring's
+  spacing is now 6 um. The kit's deck writes this rule with ``sep()`` against its own
+  wide lines, which in KLayout 0.30.8 finds no marker between two such lines; the
+  project's deck writes it with ``space()``.
+- An antenna ratio of 245 on Metal3 against 200 on the net into
+  ``u_core.u_line_store.ls3_lo.u_macro/A_BIST_ADDR[7]``, with the macro's own gate and
+  wire counted, which ``check_antennas`` does not see. Placement now fixes a diode in
+  front of each of the 3,472 macro data inputs, in line with its pin.
+
+``make check-kit-drc`` (the two kit decks and the project's TM2.bR deck on the
+periphery) and ``make check-antenna`` (the copy of the antenna deck on the whole GDS)
+now run among the own checks. On a GDS of the floorplan and grid of af9c933, without
+cells, the first found 123 Cnt.b markers at the three abutments and 12 TM2.bR markers on
+the ring; on the same GDS of this flow, none. It also finds, on both, markers at the bond
+pads that this flow does not change (the known issues in the README).
+Each check fails on the files that ``make faults`` writes.
+
+On the GDS of run 025, built with these changes, ``make check-kit-drc`` finds no Cnt.b
+and no TM2.bR marker and fails on the bond pads' markers. ``make check-antenna`` fails
+on three gates. One, at 243 on Metal3, lies inside ls3_lo beside pins whose nets carry
+only global routing's diodes: by the final database 1,898 of the 3,472 macro data
+inputs had lost their placement diode, to repair's buffers or to the tie cells that
+``repair_tie_fanout`` gave the diodes on tied pins. The other two, at 202 and 200 on
+Metal4, are label-list gates on nets without a diode, which ``check_antennas`` passes.
+The three are misses, listed in the README.
 
 First review
 ------------

@@ -248,6 +248,18 @@ Overflow is the global router's total after its last round.
      - 1.670 (final, sign-off)
      - 97,151 (final, own utilization check)
      - `024_rebuild.rst`_
+   * - 025
+     - flow of 09d5a76 (pad breaks, ring spacing 6 um, diodes in front of the macro inputs)
+       from placement to GDS, make signoff, the GDS checks and make handoff
+     - +0.014 at sign-off
+     - 0 at sign-off
+     - met in every mode and corner at sign-off (+0.071)
+     - 0
+     - sign-off's main and density decks clean; check-kit-drc fails on the bond pads'
+       markers only, check-antenna on three gates
+     - 1.693 (final, sign-off)
+     - 100,758 (final, own utilization check)
+     - `025_pad_breaks.rst`_
 .. _001_window_width.rst: 001_window_width.rst
 .. _002_placement.rst: 002_placement.rst
 .. _003_mutants.rst: 003_mutants.rst
@@ -267,3 +279,4 @@ Overflow is the global router's total after its last round.
 .. _022_spi_constraints.rst: 022_spi_constraints.rst
 .. _023_macro_outputs.rst: 023_macro_outputs.rst
 .. _024_rebuild.rst: 024_rebuild.rst
+.. _025_pad_breaks.rst: 025_pad_breaks.rst

@@ -38,23 +38,28 @@ stage's extracted wires scaled as sign-off scales them (capacitance times 1.12 s
 0.88 fast), with placement estimates for the nets that they change, and the
 functional ECO gives register clock pins on long tree nets a buffer of their own.
 
-The present result is run 024 (runs/024_rebuild.rst): `make signoff RECORD=1` from an
-empty build folder on commit ff6f4ba, whose flow, RTL and constraints are those of
-commit 58180eb, and then `make handoff`, which wrote the hand-off views. Sign-off ends
-SIGNOFF OPEN with 28 checks passed. Setup is met at every corner (+0.083 ns at the
-slow corner, the segmenter's current-line vector) and hold in every mode and corner
-(+0.080 ns at worst). The SPI inputs keep +2.94 ns (`spi_mosi`) and +1.56 ns
-(`spi_cs_n`) of their 4 ns at the slow corner. All own checks pass. What stays open is
-routing's 'tool:' row, which counts the 62 bond-pad ports on TopMetal2 as nets above
-Metal5, as its help says ports count too, while the requirements limit only signal
-routing to Metal1 to Metal5; `make check-layers` stands in and passes. The commits
-after ff6f4ba change only documents and run records. The earlier runs are listed in
-runs/README.rst, each with its record.
+The present result is run 025 (runs/025_pad_breaks.rst): `make signoff RECORD=1` with
+the flow of commit 09d5a76, which puts a 1 um I/O filler between the pads whose
+contacts would break Cnt.b, spaces the core ring's TopMetal2 lines 6 um apart for
+TM2.bR and fixes a diode in front of every macro data input at placement, then the two
+GDS checks that c16b383 added (`make check-kit-drc`, `make check-antenna`) and `make
+handoff`. Sign-off ends SIGNOFF OPEN with 28 checks passed. Setup is met at every
+corner (+0.014 ns at the slow corner, the segmenter's current-line vector) and hold in
+every mode and corner (+0.071 ns at worst). The eight own checks of `make signoff`
+pass. What stays open is routing's 'tool:' row, which counts the 62 bond-pad ports on
+TopMetal2 as nets above Metal5, as its help says ports count too, while the
+requirements limit only signal routing to Metal1 to Metal5; `make check-layers` stands
+in and passes. The two GDS checks fail, on layout faults that sign-off does not show:
+the bond pads' markers under the kit's maximal and main decks, and three gates over the
+antenna limit when a diode counts only from the metal that joins it (Known issues,
+below). The commits after 09d5a76 change only the GDS checks, documents and run
+records. The earlier runs are listed in runs/README.rst, each with its record.
 
 ## Targets and results
 
-All figures come from run 024, the full rebuild at commit ff6f4ba, and its sign-off
-run (`make signoff RECORD=1`), unless the row says otherwise. The run records are in
+All figures come from run 025, the build with the flow of commit 09d5a76, its sign-off
+run (`make signoff RECORD=1`) and the two GDS checks run on its GDS, unless the row says
+otherwise. The run records are in
 runs/, and the sign-off figures in runs/signoff.csv.
 
 | target | requirement | measured | status |
@@ -62,37 +67,63 @@ runs/, and the sign-off figures in runs/signoff.csv.
 | bench, all twelve runs | pass on RTL | pass | met |
 | line cycles | at most 1,088 | 1,035 (`bench_line_cycles`, workload run) | met |
 | coverage | 90% lines and branches | 99.5% of lines, 98.8% of branches | met |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30 caught, 18 of 20 control with one more proved equivalent; the six survivors (1, 17, 22, 25 and control 106 and 109) change no port in a way the specification forbids, each read and listed in the design review | met |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30 caught with one more proved equivalent, 19 of 20 control with two more proved equivalent and one set aside by the check's rule; the four survivors (17, 22, 25 and control 109) change no port in a way the specification forbids, each read and listed in the design review | met |
 | cells | about 31,000 planned, ceiling 62,000 | about 59,600 logic cells (synthesis at RTL freeze, same netlist) | ceiling met, plan exceeded |
 | macro area | at least 1,585,000 um2 | 1,586,000 um2 (twelve macros) | met |
-| utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair (run 016), 53.84% on the final database, on the freeze outline (core 2,509.92 um) | met |
-| setup at 115 MHz, slow corner | slack at least 0 | +0.083 ns (segmenter's current-line vector, func and bist); record outputs met | met |
-| hold, every mode and corner | slack at least 0 | met in every mode and corner (worst +0.080 ns) | met |
+| utilization | 53% of the core less the keep-out | 52.6% after the tree and hold repair (run 016), 54.22% on the final database, on the freeze outline (core 2,509.92 um) | met |
+| setup at 115 MHz, slow corner | slack at least 0 | +0.014 ns (segmenter's current-line vector, func and bist); record outputs met | met |
+| hold, every mode and corner | slack at least 0 | met in every mode and corner (worst +0.071 ns) | met |
 | global routing | no overflow | none | met |
 | detailed routing | no violation | none; no open net (sign-off's routing check) | met |
-| antennas | no violation | pass | met |
-| DRC with seal ring and fill | clean | main and density decks clean (Metal2 fill coverage met in every 800 um window) | met |
+| antennas | no violation | sign-off's antenna check and `check_antennas` pass; counted on the GDS with a diode or driver only from the metal that joins it and the macros' own gates and wires included (`make check-antenna`), three gates exceed 200: 243 on Metal3 inside ls3_lo, 202 and 200 on Metal4 at two label-list gates | not met (Known issues) |
+| pad abutments and core ring under the kit's main and maximal decks | clean | no Cnt.b at any pad abutment and no TM2.bR on the ring (`make check-kit-drc`, 24 pieces of the periphery); the bond pads break Pad.fR, Pad.d1R, Pad.kR and Slt.c.TM2 | not met (Known issues) |
+| DRC with seal ring and fill | clean | sign-off's main and density decks clean (Metal2 fill coverage met in every 800 um window) | met by sign-off's decks |
 | LVS | clean | clean | met |
 | equivalence, structure, crossings, rtl | pass | pass | met |
 | gate-level simulation | pass | 24 of 24 | met |
-| slew, capacitance, fanout | Liberty limits | pass in every mode and corner; the closing stage buffers macro outputs whose routed load exceeds the pin's 64 fF | met |
-| clock-pin slew | at most 150 ps | 107 ps at worst | met |
-| IR drop at 1.25 times peak | 2% per rail | sign-off's static drop at its own power (155.2 mW): 1.06%; own check at 1.25 times: VDD 15.9 mV, VSS 14.5 mV of 24 mV | met |
-| electromigration at 1.25 times peak | 60% of the LEF's DC limit | worst strap 0.554 (a Metal1 rail), worst via 0.290, worst pad connection 0.505 (`make check-em`) | met |
+| slew, capacitance, fanout | Liberty limits | pass in every mode and corner; the closing and final stages buffer a macro output whose routed load exceeds the pin's 64 fF, and found none on run 025 | met |
+| clock-pin slew | at most 150 ps | 94.7 ps at worst | met |
+| IR drop at 1.25 times peak | 2% per rail | sign-off's static drop at its own power (155.9 mW): 1.11%; own check at 1.25 times: VDD 16.7 mV, VSS 14.7 mV of 24 mV | met |
+| electromigration at 1.25 times peak | 60% of the LEF's DC limit | worst strap 0.977 (a VSS Metal1 rail just above the diode rows in front of ls2_lo, 0.554 on run 024; see the run record), worst via 0.289, worst pad connection 0.507 (`make check-em`) | met |
 | clock-trunk current | 60% of the LEF's DC limit | worst 0.128 of the limit, core_clk's trunk on Metal2 (`make check-trunk`) | met |
 | BIST on the final netlist | pass on all twelve macros | pass, 12 of 12 macros (`make check-bist`) | met |
 | scan shift through eight chains | pass on the final netlist | pass, 8 chains of 1,568 to 1,569 flip-flops (`make check-scan`) | met |
 | four-state simulation | no unknown control output after reset | pass (`make check-four-state`) | met |
-| signal layers | Metal1 to Metal5 | pass, 91,926 nets (`make check-layers`); sign-off's top_layer item counts the bond-pad ports on TopMetal2 ('tool:' row) | met by the own check |
+| signal layers | Metal1 to Metal5 | pass, 93,560 nets (`make check-layers`); sign-off's top_layer item counts the bond-pad ports on TopMetal2 ('tool:' row) | met by the own check |
 
 Timing sign-off is flat, because the chip is one level with no hardened blocks.
 Sign-off leaves out the kit's extra DRC rules (`extra_rules = false`), as a release
 of this size does, because with them the check took two and a half hours on this
-die. The main deck and the density rules run.
+die. The main deck and the density rules run. It reads no cut inside a pad cell and
+counts an antenna's driver that only a higher metal joins, so two own checks look at
+what it leaves: `make check-kit-drc` runs the kit's main deck, its maximal deck and
+the project's deck for TM2.bR on the periphery (die edge to 40 um inside the pad
+cells, cut into 24 pieces with the pad cells and the seal ring whole), and `make
+check-antenna` runs a copy of the kit's antenna deck on the whole GDS in which a diode
+or driver counts only from the metal that joins it. The kit's own TM2.bR, written with
+`sep()` against its own wide lines, finds no marker between two such lines in KLayout
+0.30.8, so the project's deck writes it with `space()`.
 
 Sign-off's crossings check passes with the path from `cam_d0` to the pixel registers
 listed with its reason (signoff/gic.toml): `cam_d0` is also the data input of a scan
 chain, whose 40 ns bound makes it count as asynchronous.
+
+## Known issues
+
+These break the kit's rules or the project's limits while the sign-off command passes
+them. They are misses of run 025, found by the two GDS checks on its GDS
+(runs/025_pad_breaks.rst). Cnt.b at the IOVDD-IOVSS pad abutments and TM2.bR on the
+core ring (gic:drc:rule/TM2.bR), which the kit's decks found on the GDS of af9c933, are
+gone on run 025.
+
+| name | rule | run 025 | cause |
+|---|---|---|---|
+| check-antenna: Ant.b_Metal3 at (2182.580, 1261.010) | cumulative antenna ratio at most 200 (the technology LEF), a diode or driver counted only from the metal that joins it | 243 on Metal3, a gate inside ls3_lo beside its pins `A_ADDR[6]` to `A_BIST_ADDR[7]` | by the final database 1,898 of the 3,472 macro data inputs had lost their placement diode, to repair's buffers or to the tie cells that `repair_tie_fanout` gave the diodes on tied pins, and kept only global routing's diode (for these pins 71 to 75 um from the pin edge) |
+| check-antenna: Ant.b_Metal4 at (1691.610, 1635.700) and (1543.515, 1622.780) | the same | 202 and 200 on Metal4, inputs of `_186206_` (a22oi) and `_135577_` (a221oi) in the label list | nets without a diode, which `check_antennas`, the only check that the flow's antenna repair reads, passes |
+| check-kit-drc: ihp-sg13g2 Pad.fR_M2 to Pad.fR_TM2 | Metal exit length from a pad at least 7.0 um (recommended) | 966 markers at the 82 bond pads | the flow's `bondpad_70x70` sits on the I/O cell's pad edge with no exit metal; sign-off notes Pad.fR and does not count it |
+| check-kit-drc: sg13g2_maximal Pad.d1R | pad to Activ at least 11.2 um (recommended) | 105 markers; the pad opening lies 8.14 um from the I/O cells' Activ | the same placement of the bond pads |
+| check-kit-drc: sg13g2_maximal Pad.kR | no TopVia2 under a pad opening (recommended) | 2,424 markers inside the bond pads | `bondpad_70x70` holds TopVia2 under its opening |
+| check-kit-drc: sg13g2_maximal Slt.c.TM2 | TopMetal2 wider than 30 um needs slits | 3, at the bond pads of west, south and east slot 1 | not looked into |
 
 ## Layout of the repository
 
@@ -127,8 +158,9 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit 56b0743 with an empty HOME it passed in 1,781 s: sources 524 s, flow 1,148 s,
-early 92 s, floorplan check 16 s.
+commit c16b383 with an empty HOME it passed in 1,130 s: sources 420 s, flow 649 s,
+early 52 s, floorplan check 9 s. It does not run the two GDS checks, which need the
+final GDS.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
@@ -138,7 +170,11 @@ line for each. `make signoff RECORD=1` renews runs/signoff.csv. The stages are
 each saving a database under `build/gic`, and each is run again when the content of
 its scripts, settings or the SDC it reads changes. The own checks are `make check-floorplan
 check-scan check-bist check-four-state check-em check-trunk check-utilization
-check-layers`. `make spi-paths` reports the SPI input and write-word paths on the final
+check-layers check-kit-drc check-antenna`; the last two take about 20 and 30 minutes
+(`CHECK_THREADS`, default 4, sets their parallel deck runs and threads). `make faults`
+writes two GDS files with planted faults, on which `make check-kit-drc
+KIT_DRC_GDS=build/faults/periphery.gds` (Cnt.b, TM2.bR) and `make check-antenna
+ANTENNA_GDS=build/faults/antenna.gds` (683 on Metal1) fail. `make spi-paths` reports the SPI input and write-word paths on the final
 database at the slow and fast corners. `make handoff`, after `make signoff`, writes the hand-off views to build/gic/handoff:
 the GDS, an abstract LEF, timing models at the three corners, the netlist, SPEF at the
 three corners, the three modes' SDC and a power report (see the integration notes).
