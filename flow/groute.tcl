@@ -18,6 +18,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 # that legalisation puts it on the pin's side of the macro: placed below a
 # mirrored macro, whose pins face up, every input net crossed the macro
 # (run 008).
+source flow/macro_diodes.tcl
+rejoin_macro_input_diodes
 set micron [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
 set diodes 0

@@ -98,6 +98,7 @@ proc place_macro_input_diodes {} {
       $inst setLocation $x [[$row getBBox] yMin]
       $inst setPlacementStatus FIRM
       [$inst findITerm A] connect [$iterm getNet]
+      odb::dbStringProperty_create $inst macro_pin "[$macro getName]/[[$iterm getMTerm] getName]"
       incr count
       if {$shift > 0} {
         incr displaced
@@ -107,4 +108,68 @@ proc place_macro_input_diodes {} {
   }
   set micron [$block getDbUnitsPerMicron]
   puts "macro input diodes: $count fixed in front of their pins, $displaced off line, at most [expr {$worst / double($micron)}] um"
+}
+
+# Repair after the diodes are placed can part a diode from its pin. On run
+# 025's final database 1,574 of the 3,472 macro data inputs had their diode
+# on their net; the others had lost it to repair's buffers, or to the tie
+# cells that repair_tie_fanout gave the diodes on tied pins, and global
+# routing had given them a diode among the channel's cells instead. Each
+# diode keeps its pin in the property macro_pin and goes back to that pin's
+# net, at the end of placement and again before global routing, and a cell
+# left driving nothing is removed.
+proc rejoin_macro_input_diodes {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match macro_pin_diode_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {$master ne $::env(ANTENNA_DIODE)} continue
+    set property [odb::dbStringProperty_find $inst macro_pin]
+    if {$property eq "NULL"} {
+      error "diode [$inst getName] has no macro_pin property"
+    }
+    set pin [$property getValue]
+    set slash [string last / $pin]
+    set macro [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$macro eq "NULL"} {
+      error "diode [$inst getName]: no macro for $pin"
+    }
+    set iterm [$macro findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    set anode [$inst findITerm A]
+    if {$net ne "NULL" && [$anode getNet] ne $net} {
+      $anode disconnect
+      $anode connect $net
+      incr moved
+    }
+  }
+  # Tie cells, buffers and inverters that now drive nothing go, until none
+  # is left: repair had given some diodes a buffer of their own.
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master] &&
+          ![string match sg13g2_inv_* $master]} continue
+      if {[$inst isDoNotTouch]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        # An output left unconnected on purpose (the tree's dummy loads) stays.
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+          lappend dead [list $inst $net]
+        }
+      }
+    }
+    if {![llength $dead]} break
+    foreach entry $dead {
+      lassign $entry inst net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "macro input diodes: $moved back on their pins' nets, $removed cells without a load removed"
 }

@@ -225,6 +225,7 @@ for {set round 0} {$round < $::env(REPAIR_ROUNDS)} {incr round} {
   remove_rebuffer_chains
   detailed_placement
 }
+rejoin_macro_input_diodes
 check_placement -verbose
 global_connect
 
