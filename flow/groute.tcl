@@ -111,6 +111,8 @@ if {$::env(ROUTE_REPAIR)} {
   remove_rebuffer_chains
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
   detailed_placement
+  # Repair parts diodes from macro pins again (163 on a trial of this stage).
+  rejoin_macro_input_diodes
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/congestion_repair.rpt
   global_connect
 }
