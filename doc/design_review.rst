@@ -232,7 +232,10 @@ only global routing's diodes: by the final database 1,898 of the 3,472 macro dat
 inputs had lost their placement diode, to repair's buffers or to the tie cells that
 ``repair_tie_fanout`` gave the diodes on tied pins. The other two, at 202 and 200 on
 Metal4, are label-list gates on nets without a diode, which ``check_antennas`` passes.
-The three are misses, listed in the README.
+The three are misses, listed in the README. The flow now puts each placement diode back
+on its pin's net at the end of placement and before and after global routing's repair;
+that change has run up to global routing, where all 3,472 inputs had their diode, not
+to a GDS.
 
 First review
 ------------

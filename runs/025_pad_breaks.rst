@@ -169,5 +169,19 @@ channel's cells as before. The other two are inputs of ``_186206_`` (a22oi) and
 Hand-off
 --------
 
-``make handoff`` wrote the GDS, the abstract LEF, the timing models and SPEF at the
-three corners, the netlist, the three modes' SDC and the power report.
+``make handoff`` (4 minutes) wrote the GDS, the abstract LEF, the timing models and SPEF
+at the slow, typical and fast corners, the netlist, the three modes' SDC and the power
+report (155.88 mW at the typical corner on the workload run).
+
+After the run
+-------------
+
+Commits 76e846d and 30e49b5 make each placement diode record its pin and go back to
+that pin's net at the end of placement and before and after global routing's repair,
+and remove the tie cells, buffers and inverters left driving nothing (the tree's dummy
+loads, whose outputs are unconnected, stay). In a build of their own from this run's
+grid, up to global routing: 2,280 diodes back and 1,280 cells removed at the end of
+placement, 195 back and 169 back around global routing's repair, no overflow, 800
+diodes added at global routing instead of 2,698, and on that stage's database all
+3,472 macro data inputs with their placement diode on their net. The build went no
+further, so whether this clears the gate at 243 is not known.

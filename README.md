@@ -53,7 +53,9 @@ in and passes. The two GDS checks fail, on layout faults that sign-off does not 
 the bond pads' markers under the kit's maximal and main decks, and three gates over the
 antenna limit when a diode counts only from the metal that joins it (Known issues,
 below). The commits after 09d5a76 change only the GDS checks, documents and run
-records. The earlier runs are listed in runs/README.rst, each with its record.
+records, except 76e846d and 30e49b5, which put the placement diodes back on their
+pins' nets after repair; run 025 did not build them, and they were run only up to
+global routing in a build of their own. The earlier runs are listed in runs/README.rst, each with its record.
 
 ## Targets and results
 
@@ -118,7 +120,7 @@ gone on run 025.
 
 | name | rule | run 025 | cause |
 |---|---|---|---|
-| check-antenna: Ant.b_Metal3 at (2182.580, 1261.010) | cumulative antenna ratio at most 200 (the technology LEF), a diode or driver counted only from the metal that joins it | 243 on Metal3, a gate inside ls3_lo beside its pins `A_ADDR[6]` to `A_BIST_ADDR[7]` | by the final database 1,898 of the 3,472 macro data inputs had lost their placement diode, to repair's buffers or to the tie cells that `repair_tie_fanout` gave the diodes on tied pins, and kept only global routing's diode (for these pins 71 to 75 um from the pin edge) |
+| check-antenna: Ant.b_Metal3 at (2182.580, 1261.010) | cumulative antenna ratio at most 200 (the technology LEF), a diode or driver counted only from the metal that joins it | 243 on Metal3, a gate inside ls3_lo beside its pins `A_ADDR[6]` to `A_BIST_ADDR[7]` | by the final database 1,898 of the 3,472 macro data inputs had lost their placement diode, to repair's buffers or to the tie cells that `repair_tie_fanout` gave the diodes on tied pins, and kept only global routing's diode (for these pins 71 to 75 um from the pin edge). Commits 76e846d and 30e49b5 put each diode back on its pin's net at the end of placement and before and after global routing's repair (tried up to global routing: 2,280, 195 and 169 diodes back, and on that stage's database all 3,472 on their pins' nets); not yet built to GDS |
 | check-antenna: Ant.b_Metal4 at (1691.610, 1635.700) and (1543.515, 1622.780) | the same | 202 and 200 on Metal4, inputs of `_186206_` (a22oi) and `_135577_` (a221oi) in the label list | nets without a diode, which `check_antennas`, the only check that the flow's antenna repair reads, passes |
 | check-kit-drc: ihp-sg13g2 Pad.fR_M2 to Pad.fR_TM2 | Metal exit length from a pad at least 7.0 um (recommended) | 966 markers at the 82 bond pads | the flow's `bondpad_70x70` sits on the I/O cell's pad edge with no exit metal; sign-off notes Pad.fR and does not count it |
 | check-kit-drc: sg13g2_maximal Pad.d1R | pad to Activ at least 11.2 um (recommended) | 105 markers; the pad opening lies 8.14 um from the I/O cells' Activ | the same placement of the bond pads |
@@ -158,9 +160,10 @@ It runs `signoff run signoff/gic.toml --only lock,design,bench,coverage,mutants`
 the flow through the clock trees and the shift-mode hold repair (`make place
 shift_hold`), `signoff run signoff/gic.toml --early` on the placed database and
 `make check-floorplan` on the database after the hold repair. On a clean checkout of
-commit c16b383 with an empty HOME it passed in 1,130 s: sources 420 s, flow 649 s,
-early 52 s, floorplan check 9 s. It does not run the two GDS checks, which need the
-final GDS.
+commit 76e846d with an empty HOME it passed in 1,245 s: sources 480 s, flow 702 s,
+early 53 s, floorplan check 10 s. The one flow commit after it, 30e49b5, changes only
+global routing, which CI does not reach. CI does not run the two GDS checks, which need
+the final GDS.
 
 `make signoff` builds everything from synthesis to `build/gic/final.gds` and then
 runs `scripts/signoff_all`, which runs `signoff run signoff/gic.toml` (every mode at
