@@ -45,8 +45,8 @@ TM2.bR and fixes a diode in front of every macro data input at placement, then t
 GDS checks that c16b383 added (`make check-kit-drc`, `make check-antenna`) and `make
 handoff`. Sign-off ends SIGNOFF OPEN with 28 checks passed. Setup is met at every
 corner (+0.014 ns at the slow corner, the segmenter's current-line vector) and hold in
-every mode and corner (+0.071 ns at worst). The eight own checks of `make signoff`
-pass. What stays open is routing's 'tool:' row, which counts the 62 bond-pad ports on
+every mode and corner (+0.071 ns at worst). The eight own checks that its `make
+signoff` ran pass. What stays open is routing's 'tool:' row, which counts the 62 bond-pad ports on
 TopMetal2 as nets above Metal5, as its help says ports count too, while the
 requirements limit only signal routing to Metal1 to Metal5; `make check-layers` stands
 in and passes. The two GDS checks fail, on layout faults that sign-off does not show:
